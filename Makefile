@@ -1,0 +1,71 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/murphi/model.mk
+-include tools/equiv.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG = signoff/kirkwall.toml
+SIGNOFF_JOBS ?= 4
+PYTHON ?= python3
+PLATFORM_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+.PHONY: help ci function early floorplan-check floorplan-check-selftest flow-gate flow-gate-selftest signoff
+
+help:
+	@echo "make ci          what CI runs: function checks, the flow, the early check, the floorplan check, equivalence"
+	@echo "make function    sign-off lock, design, bench and mutants on the RTL"
+	@echo "make place       synthesis, floorplan, scan swap and placement (build/flow)"
+	@echo "make early       sign-off early check on the placed DEF"
+	@echo "make model       the protocol models (outside CI)"
+	@echo "make signoff     every level to GDS, then the whole sign-off run"
+
+# FUNCTION
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+
+# EARLY
+early: $(PLACE_DB)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/place.def --out build/signoff/early
+
+# FLOORPLAN AND SCAN TARGETS
+floorplan-check: $(PLACE_DB)
+	$(PYTHON) checks/floorplan_check.py --def $(FLOW_BUILD)/place.def --lef $(PLATFORM_LEFS) \
+	  --settings $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/place.tcl
+
+# The check must fail on a floorplan that breaks the targets.
+floorplan-check-selftest:
+	@if $(PYTHON) checks/floorplan_check.py --def tests/cases/floorplan_bad.def --lef $(PLATFORM_LEFS) > build/floorplan_selftest.log 2>&1; then \
+	  echo "floorplan check passed a bad floorplan"; cat build/floorplan_selftest.log; exit 1; \
+	else echo "floorplan check fails on tests/cases/floorplan_bad.def, as it must"; fi
+
+# FLOW GATE
+flow-gate: $(PLACE_DB)
+	$(PYTHON) checks/flow_gate.py --metrics $(FLOW_BUILD)/place.metrics --pending signoff/pending
+
+# The gate must fail on unlisted negative slack and unconstrained endpoints.
+flow-gate-selftest:
+	@if $(PYTHON) checks/flow_gate.py --metrics tests/cases/flow_gate_bad.metrics --pending tests/cases/pending_none > build/flow_gate_selftest.log 2>&1; then \
+	  echo "flow gate passed a failing stage"; cat build/flow_gate_selftest.log; exit 1; \
+	else echo "flow gate fails on tests/cases/flow_gate_bad.metrics, as it must"; fi
+
+# CI
+ci: | build
+	$(MAKE) function
+	$(MAKE) floorplan-check-selftest
+	$(MAKE) flow-gate-selftest
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) floorplan-check
+	$(MAKE) flow-gate
+	$(MAKE) equiv
+
+build:
+	mkdir -p build
+
+# SIGN-OFF
+signoff:
+	$(MAKE) place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/kirkwall

@@ -1,0 +1,111 @@
+Kirkwall-SIL design review
+==========================
+
+The plan was reviewed against the requirements before design work, by
+reading concrete cases through it. A second reading of the plan added the
+cases R2-1 to R2-6. Each row gives the failing case, its severity, the fix
+in the specification and the test or run that covers it. Bench runs are
+named by their plusargs. A run that needs a routed layout is named by its
+stage, and its result is entered once that run exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Lanes whose crossings differ by one cycle write one return-buffer bank in the same cycle, and a sector is lost.
+     - high
+     - Bank phase at the FIFO outputs (lane A writes bank m mod 2, lane B the other) with a one-cycle holding register, inside the 9-cycle budget.
+     - bench runs with odd and even rx_clk phase offsets and a drifting phase; read latency figure
+   * - DR-2
+     - Read sectors still in flight at a lane or core reset are matched to new reads, and a partly granted read writes a line it no longer owns.
+     - high
+     - Quiet time after a lane or core reset; words with nothing outstanding are dropped and counted; a lane reset cancels partly granted reads and returns them with an error.
+     - bench lane-reset and core-reset runs in mid read stream, then a read in the first cycle allowed
+   * - DR-3
+     - With DDR5 activate limits as defaults, reads top out at 0.5 lines per cycle.
+     - high
+     - Defaults set in the slot model (bank-group intervals of 2 cycles) and derived in the specification; the left-out DDR5 limits are in the integration notes.
+     - bench workload run at the reset defaults; same-bank stream that shows the bank timing acting
+   * - DR-4
+     - Both schedulers take the last free return-buffer line in one cycle.
+     - medium
+     - One reserved line for each scheduler, refilled from one free list that serves one scheduler a cycle; first sectors wait for a full reserve; the read-latency ceiling of 60 is stated.
+     - bench back-pressure run that fills the return buffer from both subchannels
+   * - DR-5
+     - Requests are scheduled with reset-default timing before the programmed values are reloaded after a core reset.
+     - medium
+     - The core's parameter copy and its valid flag are cleared by the core reset, and fab_req_ready stays low until the reload has completed.
+     - bench core-reset run with a long programmed same-bank interval
+   * - DR-6
+     - A core reset at a clock edge loses a transfer, and commanded writes lose their data.
+     - medium
+     - Synchronized assertion and release; readies forced low one edge before the logic resets; the command and TX stages leave reset seven cycles later.
+     - bench reset runs at every phase of a fabric transfer, with writes in flight
+   * - DR-7
+     - One same-bank interval and one turnaround cannot serve both reads and writes.
+     - medium
+     - Separate read and write values for the same-bank interval and for the turnaround, loaded by the grant's direction.
+     - bench mixed run with a write then a read of one line at minimum spacing
+   * - DR-8
+     - A core sized at 62% of the synthesized area lands near 70% once placed.
+     - medium
+     - The core is sized from the expected placed area and derived again after the first placement.
+     - floorplan check on the placed database; area column of the run table
+   * - DR-9
+     - An RX tree at the 380 ps bound fails the RX window on hold at the slow corner.
+     - medium
+     - Plan for 200 ps of insertion at the capture flops at the slow corner, FIFO write side inside the lane's skew.
+     - sign-off setup and hold on the RX ports at both corners after clock tree synthesis; lane summary
+   * - DR-10
+     - The SRAMs draw three to four times the planned current in the power run.
+     - medium
+     - 1.5 mW for each SRAM on top of Liberty in the IR analysis; every SRAM clock gated by its enable; grid over the return-buffer columns sized for about 6 mW an SRAM.
+     - sign-off power and IR on each rail after routing
+   * - R2-1
+     - A steady read stream reloads the read-to-write turnaround every cycle, so a queued write, and any read of its line behind it, waits forever.
+     - high
+     - Yield rule: once the oldest entry held only by a turnaround reaches AGE_LIMIT, the subchannel grants nothing of the other direction until that entry is granted.
+     - bench starvation run, in both directions
+   * - R2-2
+     - After a core reset, write data left waiting is paired with the wrong write request.
+     - high
+     - A write request transfers only in the same cycle as its data, so no accepted request is owed data.
+     - bench core-reset run with write data offered across the reset
+   * - R2-3
+     - A core reset clears the bank timers, so a bank is accessed again inside an interval that began before the reset.
+     - medium
+     - After a core reset, no grant of either direction until the largest programmed interval, turnaround or read latency plus 16 has passed.
+     - bench core-reset run with a long write interval, checked by the DRAM model across the reset
+   * - R2-4
+     - The slot phase has no reference shared with the PHY and can flip after a core reset.
+     - medium
+     - The PHY drives cmd_slot_phase; the slot phase follows it in every cycle.
+     - bench run that changes the phase across a core reset
+   * - R2-5
+     - A cfg reset alone switches live traffic to default timings too short for the DRAM.
+     - medium
+     - The core keeps its copy of the parameters; a cfg reset clears PARAMS_VALID, which stops grants and holds fab_req_ready low until software sets it again.
+     - bench cfg-reset run with non-default timings
+   * - R2-6
+     - A lane reset lets the crossing FIFO deliver an old sector as good read data, because the pointer and the reset indication cross through separate synchronizers.
+     - high
+     - The core stops pops and marks outstanding sectors lost before it acknowledges, the lane clears its write pointer only after the acknowledge, and the core resumes only once the reset has ended and the pointers agree.
+     - bench lane-reset run with the FIFO empty and a read waiting for its second sector
+
+Points raised and not worked to a failing case:
+
+- The valid and rank bits of a lane word are outside the beat parity. The
+  rank bit is checked against the expected pseudo-rank, and an unexpected
+  valid word is dropped and counted.
+- A lane clock that stops while its reset or the core reset is asserted.
+  The interface note requires every clock to run during a reset.
+- M6 over the westmost macro column carries more crossing nets than it has
+  tracks, so some route round the column ends. The floorplan keeps the ends
+  and the gaps between SRAMs clear; the congestion map of the first global
+  route decides.

@@ -1,0 +1,75 @@
+Kirkwall-SIL integration notes
+==============================
+
+Kirkwall-SIL is one flat hardened block, one for each memory channel. These
+notes are for the chip that places twelve of them and for the PHY and
+fabric around each. Port timing and protocols are in *Kirkwall-SIL
+interface*.
+
+Placement and pins
+------------------
+
+- The fabric ports are on the west edge, the PHY ports on the east edge
+  (lane A on the north half, lane B on the south half), the register port on
+  the north edge, and core_clk, rst_core_n and the scan ports on the south
+  edge. Signal pins are on M4 to M7.
+- Supply pins are the M8 and M9 straps (VDD, VSS). The chip grid must feed
+  them from above; the block's own static drop is measured with its straps
+  fed as the sign-off configuration states, and the chip's own drop adds to
+  it, so the 2% budget is shared between the levels.
+- The block's routing stays on M1 to M7, so the chip may route over it on
+  M8 and above only where its own straps leave room.
+
+Clocks
+------
+
+- core_clk enters at the south edge. The block's tree is built for 60 ps of
+  skew and at most 380 ps of insertion; the chip balances its own tree to
+  the block's insertion as reported in the lane summary.
+- rx_clk_a and rx_clk_b come from the PHY with the read data and may have
+  any phase. tx_clk_a and tx_clk_b are forwarded by the block with the
+  write data, inverted, so their rising edge is near the middle of each
+  word.
+- cfg_clk is asynchronous to all other clocks and is used only by the
+  register port.
+
+Bring-up
+--------
+
+1. Hold all four resets for at least their minimum lengths with every clock
+   running (interface note, Resets).
+2. Program the timing registers for the fitted DRAM, then write CTRL with
+   PARAMS_VALID and both LANE_x_ON bits set. fab_req_ready rises once the
+   core has taken the parameters and the quiet time has passed.
+3. Drive cmd_slot_phase from the data buffer's pseudo-rank alternation
+   before the first request.
+
+DDR5 limits that the slot model leaves out
+------------------------------------------
+
+The scheduler enforces only the intervals of its registers. These limits
+of a real DDR5 part are left to the PHY or to the chip's controller:
+
+- the four-activate window (tFAW) and the longer activate-to-activate
+  spacing within a bank group (tRRD_L) and across bank groups (tRRD_S),
+  which the reset defaults of T_SAME_BG and T_OTHER_BG do not meet;
+- refresh (tREFI, tRFC) and same-bank refresh, which the block does not
+  schedule; the controller must stop the subchannel's grants around each
+  refresh by clearing its LANE_x_ON bit;
+- write leveling, training and mode-register access;
+- the data buffer's own timing between pseudo-ranks.
+
+With real activate limits the reads fall below 0.9 lines per cycle (see
+*Kirkwall-SIL design review*, DR-3). The defaults are chosen for the slot
+model, and software must program the fitted part's values.
+
+Reset behaviour seen by the chip
+--------------------------------
+
+- A core reset discards every accepted request that has not returned. The
+  fabric must treat them as lost. Writes commanded before the reset still
+  complete at the DRAM.
+- A lane reset returns every read that lost a sector with fab_rdata_error
+  set. Reads not yet granted are served afterwards.
+- A cfg reset stops all grants until software writes CTRL with
+  PARAMS_VALID set again.

@@ -1,0 +1,409 @@
+Kirkwall-SIL specification
+==========================
+
+Kirkwall-SIL is the sector interleaver for one MRDIMM channel. It takes
+640-bit lines from the fabric on the west edge, splits each into two 320-bit
+sectors, one for each pseudo-rank, and schedules them onto two
+source-synchronous PHY lanes on the east edge, one lane for each DDR5
+subchannel. Read sectors come back on the same lanes, cross into core_clk
+and are reassembled into lines that leave on the west edge with their tags.
+The block is ASAP7, flat, one sign-off level named ``kirkwall``, with 20
+SRAM macros. What is seen at the ports and registers is in
+*Kirkwall-SIL interface*; this note gives the design behind it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instance
+     - Clock
+     - Contents
+   * - ingress mapper
+     - ingress_mapper
+     - u_ingress
+     - core_clk
+     - request skid register, address decode, subchannel select, write-buffer line allocation and write, enqueue
+   * - write buffer
+     - write_buffer
+     - u_write_buffer
+     - core_clk
+     - 64 lines in ten SRAMs (PR0 bank of five, PR1 bank of five), free list, read-data lane select
+   * - scheduler (two)
+     - scheduler
+     - u_sched_a, u_sched_b
+     - core_clk
+     - queue of QUEUE_DEPTH entries, age order, bank timers, slot pick, command register, return-line reserve
+   * - TX formatter (two)
+     - tx_formatter
+     - u_tx_a, u_tx_b
+     - core_clk, lane branch
+     - beat order, parity, 330 launch flops, lane clock gate, forwarded clock
+   * - RX capture (two)
+     - rx_capture
+     - u_rx_a, u_rx_b
+     - rx_clk_x
+     - 330 capture flops, beat parity check
+   * - crossing FIFO (two)
+     - crossing_fifo
+     - u_fifo_a, u_fifo_b
+     - rx_clk_x to core_clk
+     - 8 entries of 322 bits, Gray pointers, flush handshake
+   * - return buffer
+     - return_buffer
+     - u_return_buffer
+     - core_clk
+     - 64 lines in ten SRAMs (PR0 bank, PR1 bank), free list, tag table, return-order queues, bank-phase holding registers, line state, ready queue, egress
+   * - register file
+     - register_file
+     - u_register_file
+     - cfg_clk, core_clk
+     - register port, timing registers, parameter handshake, counter read handshake, core-side parameter copy
+   * - wrappers
+     - sram_64x64, clock_gate, sync_cell, reset_sync, clock_forward
+     -
+     -
+     - every SRAM, clock gate, synchronizer and the forwarded-clock cells are instantiated through these
+
+QUEUE_DEPTH is the sizing parameter of the scheduler, within 8 to 32. It is
+set from the trial synthesis (see *Size* below).
+
+Slot model
+----------
+
+A slot is one core cycle on one lane and carries one sector. The data
+buffer multiplexes the two pseudo-ranks, so the slots of a lane alternate
+between them. In cycle n lane A's slot belongs to pseudo-rank p(n), which is
+cmd_slot_phase as registered one cycle earlier and corrected for the
+pipeline, and lane B's slot to the other one. Each subchannel thus offers
+each pseudo-rank one slot every two cycles, and in each cycle each
+write-buffer bank is read for exactly one lane.
+
+Every sector is one closed-page access: one activate and one column command
+with auto-precharge. The scheduler keeps, for each pseudo-rank of its
+subchannel, a timer for each of the 32 banks, one for each of the 8 bank
+groups, one for the whole pseudo-rank (other bank groups) and the two
+turnaround timers. A grant loads each with its interval, for the grant's
+direction, and a sector is allowed when all timers that bind it have run
+out.
+
+We derive the reset defaults from this model, with the core cycle of
+0.909 ns:
+
+- T_SAME_BANK_RD = 53. A closed-page read holds its bank for about the row
+  cycle time of 48 ns, 52.8 cycles.
+- T_SAME_BANK_WR = 88. A write holds its bank for the row cycle time plus
+  the write recovery and the write latency, about 80 ns.
+- T_SAME_BG = 2 and T_OTHER_BG = 2. Each pseudo-rank has one slot every two
+  cycles, so these values let it use every slot. The activate spacing of a
+  real DDR5 part is longer and is left to the PHY (see
+  *Kirkwall-SIL integration notes*).
+- T_RTW = 8 and T_WTR = 16, about 7 and 15 ns of bus turnaround.
+- READ_LATENCY = 40, below the ceiling of 60 derived in the interface note.
+- AGE_LIMIT = 32.
+
+A read stream spread over the banks needs 0.45 lines each cycle on each
+subchannel, which is 0.45 sectors each cycle on each pseudo-rank against 0.5
+slots. Each read holds its bank for 53 cycles, so 32 banks serve up to 0.6
+sectors each cycle, and the stream is limited by the slots, not the banks.
+
+Scheduler
+---------
+
+Each scheduler holds QUEUE_DEPTH entries, reads and writes together. An
+entry holds the direction, bank, row and column, the tag (read) or
+write-buffer line (write), the return-buffer line once allocated (read),
+and one pending bit for each pseudo-rank.
+
+In each cycle the scheduler grants the slot of that cycle's pseudo-rank p
+to the oldest entry that is eligible for p:
+
+- its sector p is pending;
+- every bank, bank-group and turnaround timer of p that binds it has run
+  out;
+- no older entry to the same line has sector p pending (arrival order for
+  one line and one pseudo-rank);
+- for a write, its line is in the write buffer (one cycle after enqueue);
+- for a read whose other sector is not yet granted, the subchannel's
+  return-line reserve is full;
+- the lane is on (CTRL), the parameters are valid, and the quiet time after
+  a reset has passed;
+- no yield is in force against its direction (below).
+
+The pick is an age-ordered select over QUEUE_DEPTH registered eligibility
+bits. Readiness is kept as registered bits for each entry and pseudo-rank,
+recomputed every cycle from the timers and the last grants, so the
+single-cycle loop holds only the select, the grant and the timer load. The
+loop for one pseudo-rank has two cycles, because its next slot is two cycles
+later, so the eligibility bits computed in the cycle after a grant already
+see it.
+
+Same-line order is kept by a mask of older entries to the same line, made
+by an address compare at enqueue, never in the loop.
+
+A read's first granted sector takes the line in the subchannel's reserve
+register, which is refilled from the return buffer's free list in a later
+cycle. The two schedulers refill from one free list; the free list serves at
+most one of them each cycle, alternating, so two schedulers can never take
+one line. When the free list is empty the reserve stays empty, first
+sectors of reads wait, and second sectors, writes and everything else go
+on.
+
+Yield. Each entry counts its age in cycles (saturating). When the oldest
+entry that is eligible apart from a turnaround timer has reached
+AGE_LIMIT, the scheduler stops granting sectors of the other direction on
+that subchannel until that entry has been granted. The turnaround then
+runs out and the entry is taken. This bounds the wait of a write behind a
+steady read stream, and of a read behind a steady write stream.
+
+Each grant is registered and appears on the command port in the next cycle.
+A write's grant also sends the line and pseudo-rank to the write buffer. A
+read's grant writes the tag into the return buffer's tag table (first
+sector) and pushes the line and pseudo-rank into the lane's return-order
+queue. An entry leaves the queue when both its sectors are granted; a write
+then frees its write-buffer line once its second sector has been read.
+
+Write path
+----------
+
+Write data is at the TX pins exactly six cycles after the grant. No stage
+may be added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Register at the end of the cycle
+   * - 0
+     - pick and timer update
+     - grant register
+   * - 1
+     - command port; write-buffer read address to both banks
+     - SRAM read address (inside the macro)
+   * - 2
+     - SRAM read (218 ps from the clock)
+     - read-data register, one for each bank
+   * - 3
+     - lane select and transport east
+     - lane sector register
+   * - 4
+     - beat order and parity
+     - formatted word register
+   * - 5
+     - transport into the launch strip
+     - launch flops on the lane clock
+   * - 6
+     - word at the tx pins
+     -
+
+Read path
+---------
+
+A line reaches the west port at most 9 cycles after its second sector is at
+the rx pins, when the west port is free. No transport stage may be added
+between the lanes and the return buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Stage
+   * - 1
+     - capture flops on rx_clk_x, parity check
+   * - 1
+     - FIFO write on rx_clk_x, Gray write pointer
+   * - 2 or 3
+     - two synchronizer stages in core_clk, plus up to one cycle of phase
+   * - 1
+     - FIFO read and return-order queue pop
+   * - 0 or 1
+     - bank-phase holding register
+   * - 1
+     - second sector written to its bank, first sector read from the other bank
+   * - 1
+     - egress register, fab_rdata_valid high
+
+In cycle m lane A may write only the return-buffer bank of pseudo-rank
+m mod 2 and lane B only the other one. A sector that arrives in the wrong
+phase waits one cycle in a 330-bit holding register while that lane's FIFO
+pop is held, and the lane then stays in phase. When the second sector of a
+line is written and the egress register is free, the first sector is read
+from its bank in the same cycle and the second is forwarded past the SRAM.
+Otherwise the line enters the ready queue, and both sectors are read later.
+The ready queue has 64 entries, so it never overflows, and the egress takes
+the oldest ready line first.
+
+The return buffer keeps for each line its tag and a state for each sector
+(outstanding, arrived, lost). A line is complete when neither sector is
+outstanding; it returns with fab_rdata_error if a sector is lost or had a
+parity or rank error. The line goes back to the free list when it leaves
+the west port.
+
+Lane reset. The lane's reset is synchronized into core_clk. On seeing it,
+the return buffer stops popping that lane's FIFO, marks every sector in the
+lane's return-order queue as lost and empties the queue, and the scheduler
+cancels the pending sector of every partly granted read and marks it lost
+too. The core then acknowledges the reset to the lane, and only then does
+the lane clear its FIFO write pointer. The core resumes popping once the
+lane's reset has ended and the synchronized write pointer equals the read
+pointer. This keeps the FIFO from delivering an old word between the two
+synchronizers.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (func)
+     - Period (shift)
+     - Sinks
+   * - core_clk
+     - input, south edge
+     - 0.909 ns
+     - 10 ns
+     - all core logic, SRAMs, TX launch flops
+   * - tx_clk_a, tx_clk_b
+     - generated from core_clk, inverted, output on the east edge
+     - 0.909 ns
+     - 10 ns
+     - none (forwarded)
+   * - rx_clk_a, rx_clk_b
+     - input, east edge, asynchronous
+     - 0.909 ns
+     - 10 ns
+     - capture flops, FIFO write side
+   * - cfg_clk
+     - input, north edge, asynchronous
+     - 5.0 ns
+     - 10 ns
+     - register port
+
+Each lane's launch flops and its forwarded clock hang on one lane branch of
+core_clk, rooted at the lane clock gate (u_lane_clock_gate) near the lane.
+The forwarded clock is the branch clock inverted through a short chain of
+cells (u_clock_forward) whose delay matches the flops' clock-to-output
+path, so the data switch within 90 ps of the falling edge of tx_clk_x at
+both corners. The window leaves about 10 ps of setup margin at 60 ps of
+skew, so the lane branch is built far tighter than that.
+
+Every tree is held to 60 ps of skew and 380 ps of insertion. The RX window
+is counted at the pins, so hold at the slow corner bounds the rx_clk
+insertion at the capture flops to about 258 ps less the data path. We plan
+for 200 ps, with the FIFO write side inside the same 60 ps of skew.
+
+Crossings
+---------
+
+- Timing parameters: cfg_clk to core_clk by a four-phase handshake. The
+  parameters are held in the cfg domain while the request is high, and the
+  core copies them when the synchronized request rises.
+- PARAMS_VALID and the LANE_x_ON bits: static levels, synchronized into
+  core_clk.
+- Counter reads: a four-phase handshake from cfg_clk, answered by the core
+  with the value held until the request falls.
+- Crossing FIFO: Gray write pointer into core_clk, Gray read pointer into
+  rx_clk_x, each through a two-stage sync_cell, 8 entries of 322 bits (the
+  sector, its rank and the parity error flag).
+- Lane and core reset indications: levels through sync_cell, and the flush
+  acknowledge back into rx_clk_x.
+- Status bits read in cfg_clk: levels through sync_cell.
+
+Resets
+------
+
+Every domain has its own active-low reset (rst_core_n, rst_rx_a_n,
+rst_rx_b_n, rst_cfg_n). Each is synchronized in its own domain by a
+reset_sync for assertion and release. Registers outside the synchronizers
+use synchronous reset, because ASAP7 has no scan flop with an asynchronous
+one.
+
+Each reset_sync gives two outputs: ``reset`` for the logic, and
+``refuse``, which is asserted one edge before ``reset`` and released one
+edge after it. Port readies and acknowledges are forced low by ``refuse``.
+
+- The command register and the TX stages (cycles 1 to 5 of the write path,
+  with the write-buffer read address) are reset by a copy of the core reset
+  delayed by seven cycles on assertion, so every write already granted is
+  commanded and gets its data.
+- The core's parameter copy is cleared by the core reset. The register file
+  sees the core reset through a synchronizer and sends the parameters again
+  once the core is out of reset and PARAMS_VALID is set.
+- A cfg reset clears PARAMS_VALID, which reaches the core as a level, and
+  the core stops granting and lowers fab_req_ready. The core copy itself is
+  kept.
+- The crossing FIFO is cleared while either of its domains is in reset. A
+  lane reset is counted in rx_clk cycles and needs its clock running.
+
+Minimum lengths, counted at the pin:
+
+- rst_core_n, 64 core_clk cycles. The logic enters reset 2 cycles after the
+  pin, the TX stages 7 cycles after that, and the lane sides of both FIFOs
+  must see the reset through their synchronizers (3 rx_clk cycles) and hold
+  their write pointers at 0 for 4 more. That is 16 cycles; we specify four
+  times as much.
+- rst_rx_x_n, 32 rx_clk_x cycles. The lane enters reset in 2 cycles, the
+  core sees it in 3 more and acknowledges in 1, the acknowledge takes 3
+  rx_clk cycles back, and the cleared write pointer must be seen by the core
+  (3 core cycles) before the reset ends. That is 12 cycles; we specify about
+  2.5 times as much.
+- rst_cfg_n, 16 cfg_clk cycles (80 ns). The register file enters reset in 2
+  cycles, and the core must see PARAMS_VALID fall (3 core cycles) and any
+  handshake in flight end, which takes at most 4 cfg_clk cycles.
+
+Floorplan
+---------
+
+At about 20,000 scan flops of 0.36 um2 and 65,000 other cells of about
+0.08 um2, the cells need about 12,400 um2 at synthesis and the macros
+4,700 um2. Hold buffers at the SRAM inputs, scan hold buffers, taps, the
+clock trees and repeaters add 15 to 20%, and the 62% target is for the
+placed design. The core is therefore about (12,400 x 1.2 + 4,700) / 0.62,
+or 31,500 um2, about 150 um wide and 210 um tall. The run records replace
+these figures with measured ones.
+
+From west to east:
+
+- West band: fabric input registers and the ingress mapper in the north
+  part, read-data egress registers in the south part, matching the pins.
+- Return-buffer columns: PR0 and PR1 banks, five SRAMs each stacked north to
+  south, pins facing west toward the egress.
+- Centre: scheduler A in the north half, scheduler B in the south half,
+  register file at the north edge under the register port.
+- Write-buffer columns: PR0 and PR1 banks, pins facing east toward the lanes.
+- East band: lane A in the north half, lane B in the south half, launch and
+  capture flops in a strip along the pins.
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that
+are the block's supply pins. Signals stay on M1 to M7. Over the macro
+columns M6 is the only horizontal signal layer, and the westmost column
+carries about 1,700 crossing nets against about 1,345 tracks, so its ends
+and the gaps between its SRAMs are kept clear for the rest.
+
+Each SRAM is charged 1.5 mW on top of its Liberty power in the IR analysis.
+That Liberty charges about 1.3 pJ for each clock edge, or 3 to 6 mW at the
+workload, so every SRAM clock is gated by its enable, and the grid over the
+return-buffer columns is sized for about 6 mW an SRAM.
+
+Size
+----
+
+The trial synthesis count and the chosen QUEUE_DEPTH are recorded in the
+run table. The throughput target needs 16 or more entries.
+
+Test and sign-off names
+-----------------------
+
+- Scan: 24 chains, none crossing a clock domain, shared out by flop count
+  and stitched by location. Clock-gate test enables are driven by scan_en.
+- The workload run prints ``FIGURE read_lines_per_cycle``. The latency run
+  prints ``FIGURE write_latency_cycles`` and ``FIGURE
+  read_latency_max_cycles``.
+- Utilization, skew, insertion delay, SLVT share and the lane windows are
+  measured by the project's own scripts.
