@@ -473,8 +473,10 @@ Resets
 ------
 
 Each reset input is asynchronous and active low. The block synchronizes the
-assertion and the release of each in its own clock, so a reset takes effect
-two edges after its pin falls and ends two edges after it rises. Every clock
+assertion and the release of each in its own clock. The ports behind a
+reset refuse transfers from the second edge after its pin falls, the logic
+is in reset from the third edge, and the ports accept transfers again from
+the fourth edge after the pin rises. Every clock
 must run during a reset. Lengths are counted at the pin.
 
 .. list-table::

@@ -248,9 +248,12 @@ the return buffer stops popping that lane's FIFO, marks every sector in the
 lane's return-order queue as lost and empties the queue, and the scheduler
 cancels the pending sector of every partly granted read and marks it lost
 too. The core then acknowledges the reset to the lane, and only then does
-the lane clear its FIFO write pointer. The core resumes popping once the
-lane's reset has ended and the synchronized write pointer equals the read
-pointer. This keeps the FIFO from delivering an old word between the two
+the lane clear its FIFO write pointer. The core clears its read pointer during the
+flush and resumes popping once the lane's reset has ended, the synchronized
+write pointer has been seen at zero, and every return-order entry pushed
+during the flush has been marked lost. The scheduler grants no read on the
+subchannel while the lane is in reset, nor for the quiet time after it.
+This keeps the FIFO from delivering an old word between the two
 synchronizers.
 
 Clocks
@@ -326,7 +329,10 @@ one.
 
 Each reset_sync gives two outputs: ``reset`` for the logic, and
 ``refuse``, which is asserted one edge before ``reset`` and released one
-edge after it. Port readies and acknowledges are forced low by ``refuse``.
+edge after it. ``refuse`` rises at the second clock edge after the pin
+falls and ``reset`` at the third; on release ``reset`` falls at the third
+edge after the pin rises and ``refuse`` at the fourth. Port readies and
+acknowledges are forced low by ``refuse``.
 
 - The command register and the TX stages (cycles 1 to 5 of the write path,
   with the write-buffer read address) are reset by a copy of the core reset

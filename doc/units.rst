@@ -167,6 +167,9 @@ Crossing FIFO x and return buffer
    * - flush_done (to the FIFO)
      - 1
      - the core has flushed the lane; the lane may clear its write pointer
+   * - fifo_cleared
+     - 1
+     - the synchronized write pointer has been seen at zero during the flush
 
 Register file to the core
 -------------------------

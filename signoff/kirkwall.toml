@@ -20,9 +20,130 @@ sdc = ["constraints/kirkwall_func.sdc"]
 name = "shift"
 sdc = ["constraints/kirkwall_shift.sdc"]
 
+# PORT DRIVERS AND LOADS
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# PHY COMMAND PORTS
+# cmd_slot_phase shares the command port's budget as an input.
+[[timing.port]]
+name = "cmd_slot_phase"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+
+# SCAN PORTS
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# FUNCTIONAL PORTS IN SHIFT MODE
+# The functional budgets are kept while the chains shift, so every endpoint
+# stays constrained in that mode too. The lane windows hold for functional
+# transfers only, so in shift the lanes take the command port's budget.
+[[timing.port]]
+name = "fab_*"
+modes = ["shift"]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "rx_a_*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "rx_b_*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "tx_a_*"
+modes = ["shift"]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "tx_b_*"
+modes = ["shift"]
+output_ns = [0.0, 0.36]
+
+# LAUNCH STRIPS
+[[timing.offset]]
+name = ["u_tx_a.tx_*", "u_tx_b.tx_*"]
+reason = "the lane launch flops hang on the lane branch behind u_lane_clock_gate and are timed against their forwarded clock at the pins, not against the mean arrival of core_clk"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+reason = "the scan flops are swapped in after the floorplan and the chains are stitched by location after global placement, so the scan ports stand unconnected in the RTL with scan_out tied low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_rx_a_n", "rst_rx_b_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized for assertion and release in its own clock by a reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n", "rst_rx_a_n", "rst_rx_b_n"]
+modes = ["shift"]
+reason = "in shift mode the first stage of each reset_sync takes its scan input, so a reset pin reaches no register state while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_a.write_gray*", "u_fifo_a.read_gray*", "u_fifo_b.write_gray*", "u_fifo_b.read_gray*"]
+reason = "Gray write and read pointers of the crossing FIFOs, each bit through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_a.clear_request", "u_fifo_b.clear_request", "u_*_reset.reset_stage"]
+reason = "the FIFO clear request into the lane clock, and the core and lane reset levels read in another clock, each through a sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.params_request", "u_register_file.params_level", "u_register_file.count_request", "u_register_file.ctrl_lane_a_on", "u_register_file.ctrl_lane_b_on"]
+reason = "parameter and counter requests and the control levels from cfg_clk into core_clk, each through a sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.params_ack", "u_register_file.count_ack", "u_register_file.params_valid", "u_fifo_a.u_lane_reset_sync.second", "u_fifo_b.u_lane_reset_sync.second"]
+reason = "acknowledges and the loaded and lane reset status levels from core_clk into cfg_clk, each through a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo_a.g_entry*", "u_fifo_b.g_entry*"]
+reason = "FIFO words, loaded into the core only from entries that the synchronized Gray write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.snapshot*", "u_register_file.count_select*"]
+reason = "the parameter snapshot and the counter select, held in cfg_clk while the synchronized request that loads them into the core is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.count_value*"]
+reason = "the counter value, held in core_clk until the request falls, and taken into reg_rdata only on the synchronized acknowledge"

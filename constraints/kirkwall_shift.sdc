@@ -1,0 +1,34 @@
+# CLOCKS
+# The tester runs every clock pin at 100 MHz while the chains shift.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name rx_clk_a -period 10000 [get_ports rx_clk_a]
+create_clock -name rx_clk_b -period 10000 [get_ports rx_clk_b]
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+
+# MODE
+# Scan shift is on, so the scan flops take their scan inputs and the clock
+# gates pass the clock.
+set_case_analysis 1 [get_ports scan_en]
+
+# SHARED BY BOTH MODES
+source constraints/kirkwall_common.sdc
+
+# RX AND TX LANES
+# The pin windows hold for functional transfers only. While the chains shift,
+# the lanes are budgeted like the command port beside them.
+set rx_a_outside [at_mean_arrival rx_clk_a]
+set rx_b_outside [at_mean_arrival rx_clk_b]
+set_input_delay {*}$rx_a_outside -max 360 [get_ports rx_a_*]
+set_input_delay {*}$rx_a_outside -min 0 [get_ports rx_a_*]
+set_input_delay {*}$rx_b_outside -max 360 [get_ports rx_b_*]
+set_input_delay {*}$rx_b_outside -min 0 [get_ports rx_b_*]
+set_output_delay {*}$core_outside -max 360 [get_ports {tx_a_* tx_b_*}]
+set_output_delay {*}$core_outside -min 0 [get_ports {tx_a_* tx_b_*}]
+
+# SCAN
+# The tester drives and samples the chains with half of the shift cycle on
+# each side of the block.
+set_input_delay {*}$core_outside -max 5000 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 5000 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
