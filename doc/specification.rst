@@ -147,8 +147,9 @@ by an address compare at enqueue, never in the loop.
 A read's first granted sector takes the line in the subchannel's reserve
 register, which is refilled from the return buffer's free list in a later
 cycle. The two schedulers refill from one free list; the free list serves at
-most one of them each cycle, alternating, so two schedulers can never take
-one line. When the free list is empty the reserve stays empty, first
+most one of them each cycle, gives the lowest free line, and alternates
+its priority between the schedulers after each refill, so two schedulers
+can never take one line. When the free list is empty the reserve stays empty, first
 sectors of reads wait, and second sectors, writes and everything else go
 on.
 
@@ -156,7 +157,7 @@ Yield. Each entry counts its age in cycles (saturating). When the oldest
 entry that is eligible apart from a turnaround timer has reached
 AGE_LIMIT, the scheduler stops granting sectors of the other direction on
 that subchannel until that entry has been granted. The turnaround then
-runs out and the entry is taken. This bounds the wait of a write behind a
+runs out and the entry is taken, and the yield ends with that grant. This bounds the wait of a write behind a
 steady read stream, and of a read behind a steady write stream.
 
 Each grant is registered and appears on the command port in the next cycle.
@@ -237,6 +238,9 @@ Otherwise the line enters the ready queue, and both sectors are read later.
 The ready queue has 64 entries, so it never overflows, and the egress takes
 the oldest ready line first.
 
+A word popped while its lane's return-order queue is empty is dropped at
+the pop and counted, without waiting for its bank phase.
+
 The return buffer keeps for each line its tag and a state for each sector
 (outstanding, arrived, lost). A line is complete when neither sector is
 outstanding; it returns with fab_rdata_error if a sector is lost or had a
@@ -245,7 +249,9 @@ the west port.
 
 Lane reset. The lane's reset is synchronized into core_clk. On seeing it,
 the return buffer stops popping that lane's FIFO, marks every sector in the
-lane's return-order queue as lost and empties the queue, and the scheduler
+lane's return-order queue as lost and empties the queue, so every line of
+that lane still being assembled becomes an error line that goes to the
+ready queue with fab_rdata_error set, and the scheduler
 cancels the pending sector of every partly granted read and marks it lost
 too. The core then acknowledges the reset to the lane, and only then does
 the lane clear its FIFO write pointer. The core clears its read pointer during the
