@@ -1,0 +1,2 @@
+# ROUTER SETTINGS
+set_effort normal

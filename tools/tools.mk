@@ -1,0 +1,30 @@
+# TOOLS
+GATESYN  ?= gatesyn
+LAYPNR   ?= laypnr
+OPENROAD ?= openroad
+POPPY    ?= poppy
+EQCHECK  ?= eqcheck
+
+TOOLS_DIR ?= tools
+TOOL_THREADS ?= 8
+
+# SYNTHESIS
+SYNTH_TOOL_SCRIPT := $(TOOLS_DIR)/synth.tcl
+SYNTH_RUN = $(GATESYN) $(SYNTH_TOOL_SCRIPT)
+SYNTH_VERSION = $(shell $(GATESYN) --version 2>&1 | head -1)
+
+# LAYOUT
+# Every layout stage is a plain OpenROAD script. The router's own settings
+# stand in the hook file, which setup.tcl sources.
+PNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(TOOL_THREADS) -exit
+PNR_HOOKS := $(TOOLS_DIR)/pnr_hooks.tcl
+PNR_VERSION = $(shell $(LAYPNR) -version 2>&1 | head -1)
+
+# PICTURES
+# The router draws no pictures, so OpenROAD renders the DEF off screen.
+PICTURE_RUN = env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads 1 -exit
+PICTURE_VERSION = $(shell $(OPENROAD) -version 2>&1 | head -1)
+
+# SIMULATION AND EQUIVALENCE
+SIM_RUN = $(POPPY) sim
+EQUIV_RUN = $(EQCHECK) --config
