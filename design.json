@@ -11,6 +11,8 @@
     "rtl/priority_encoder_8.v",
     "rtl/ingress_mapper.v",
     "rtl/write_buffer.v",
+    "rtl/age_select.v",
+    "rtl/rank_timers.v",
     "rtl/scheduler.v",
     "rtl/tx_formatter.v",
     "rtl/rx_capture.v",

@@ -1,0 +1,134 @@
+# PATHS
+FLOW_SCRIPTS ?= flow
+TOOLS_DIR ?= tools
+FLOW_BUILD ?= build/flow
+
+ifndef SYNTH_RUN
+include $(TOOLS_DIR)/tools.mk
+endif
+
+# DESIGN
+DESIGN_TOP ?= kirkwall
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+RTL_INCLUDE_DIRS ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc", [])))' $(DESIGN_JSON) 2>/dev/null)
+FLOW_SDC ?= constraints/kirkwall_func.sdc
+# The constraints source the port-budget helpers of the sign-off installation.
+SDC_HELPER_DIR ?= /opt/signoff
+
+# PLATFORM
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+FLOW_VTS ?= LVT RVT SLVT
+
+corner_libs = $(foreach vt,$(FLOW_VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+SLOW_LIBS = $(call corner_libs,SS)
+FAST_LIBS = $(call corner_libs,FF)
+# The SRAM has a typical view only, which serves at every corner.
+MACRO_LIBS = $(LIB_DIR)/fakeregfile_64x64.lib
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,$(patsubst %VT,%,$(FLOW_VTS)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+# DFFHQx4 has no scan twin, and scan flops come only from the scan swap.
+DONT_USE_CELLS ?= DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF*
+
+# FLOORPLAN SETTINGS
+# An empty core size is derived from the synthesized area.
+FLOW_CORE_SIZE ?=
+FLOW_PLACE_DENSITY ?= 0.66
+
+# STAGE FILES
+SYNTH_NETLIST = $(FLOW_BUILD)/synth.v
+FLOORPLAN_DB = $(FLOW_BUILD)/floorplan.odb
+SCAN_DB = $(FLOW_BUILD)/scan.odb
+PLACE_DB = $(FLOW_BUILD)/place.odb
+PLACE_PICTURE = $(FLOW_BUILD)/place.png
+CTS_DB = $(FLOW_BUILD)/cts.odb
+ROUTE_DB = $(FLOW_BUILD)/route.odb
+FILL_DB = $(FLOW_BUILD)/fill.odb
+FINAL_GDS = $(FLOW_BUILD)/final.gds
+ECO_DB = $(FLOW_BUILD)/eco.odb
+
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_THREADS=$(TOOL_THREADS) \
+  FLOW_TOP=$(DESIGN_TOP) FLOW_SDC=$(FLOW_SDC) FLOW_NETLIST=$(SYNTH_NETLIST) \
+  FLOW_TECH_LEF="$(TECH_LEF)" FLOW_CELL_LEFS="$(CELL_LEFS)" FLOW_MACRO_LEFS="$(MACRO_LEFS)" \
+  FLOW_SLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)" FLOW_MACRO_LIBS="$(MACRO_LIBS)" \
+  FLOW_DONT_USE="$(DONT_USE_CELLS)" FLOW_TOOL_HOOKS=$(PNR_HOOKS) \
+  FLOW_CORE_SIZE="$(FLOW_CORE_SIZE)" FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY)
+
+# INPUT STAMPS
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so stages follow content rather than file dates.
+define write_stamp
+	@mkdir -p $(@D)
+	@( echo '$(strip $(1))' && sha256sum $(2) ) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "Inputs changed: $@"; fi
+endef
+
+FLOW_COMMON = $(FLOW_SCRIPTS)/setup.tcl $(TOOLS_DIR)/tools.mk $(PNR_HOOKS) $(FLOW_SDC) $(SDC_HELPER_DIR)/sdc.tcl
+FLOW_SETTINGS = $(PNR_VERSION) $(PLATFORM_DIR) $(FLOW_VTS) $(DONT_USE_CELLS) $(TOOL_THREADS)
+
+$(FLOW_BUILD)/synth.stamp: FORCE
+	$(call write_stamp,$(SYNTH_VERSION) $(DESIGN_TOP) $(DONT_USE_CELLS) $(FLOW_VTS),\
+	  $(RTL_FILES) $(SYNTH_TOOL_SCRIPT) $(TOOLS_DIR)/tools.mk $(FLOW_SDC) $(SDC_HELPER_DIR)/sdc.tcl $(SLOW_LIBS) $(MACRO_LIBS))
+
+$(FLOW_BUILD)/floorplan.stamp: FORCE
+	$(call write_stamp,$(FLOW_SETTINGS) $(FLOW_CORE_SIZE),\
+	  $(FLOW_COMMON) $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl))
+
+$(FLOW_BUILD)/scan.stamp: FORCE
+	$(call write_stamp,$(FLOW_SETTINGS),$(FLOW_COMMON) $(FLOW_SCRIPTS)/scan_swap.tcl)
+
+$(FLOW_BUILD)/place.stamp: FORCE
+	$(call write_stamp,$(FLOW_SETTINGS) $(FLOW_PLACE_DENSITY),$(FLOW_COMMON) $(FLOW_SCRIPTS)/place.tcl)
+
+$(FLOW_BUILD)/picture.stamp: FORCE
+	$(call write_stamp,$(PICTURE_VERSION),$(FLOW_SCRIPTS)/picture.tcl)
+
+# STAGES
+run_logged = /usr/bin/time -a -o $(2) -f "Stage run time %e s, peak memory %M kB" \
+  $(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "Failed, see $(2)"; exit 1; }
+
+.PHONY: synth floorplan scan place picture FORCE
+FORCE:
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DB)
+scan: $(SCAN_DB)
+place: $(PLACE_DB)
+picture: $(PLACE_PICTURE)
+
+$(SYNTH_NETLIST): $(FLOW_BUILD)/synth.stamp
+	@test -n "$(RTL_FILES)" || { echo "No RTL files in $(DESIGN_JSON)"; exit 1; }
+	@echo "Synthesis: $(FLOW_BUILD)/synth.log"
+	@SYNTH_TOP=$(DESIGN_TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_INCLUDE_DIRS="$(RTL_INCLUDE_DIRS)" \
+	SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) SYNTH_NETLIST=$@ SYNTH_REPORT_DIR=$(FLOW_BUILD)/synth_reports \
+	SYNTH_THREADS=$(TOOL_THREADS) SYNTH_CELL_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(CELL_LEFS)" SYNTH_MACRO_LEFS="$(MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+	$(call run_logged,$(SYNTH_RUN),$(FLOW_BUILD)/synth.log)
+
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOW_BUILD)/floorplan.stamp
+	@echo "Floorplan: $(FLOW_BUILD)/floorplan.log"
+	@$(FLOW_ENV) $(call run_logged,$(PNR_RUN) $(FLOW_SCRIPTS)/floorplan.tcl,$(FLOW_BUILD)/floorplan.log)
+
+$(SCAN_DB): $(FLOORPLAN_DB) $(FLOW_BUILD)/scan.stamp
+	@echo "Scan swap: $(FLOW_BUILD)/scan.log"
+	@$(FLOW_ENV) $(call run_logged,$(PNR_RUN) $(FLOW_SCRIPTS)/scan_swap.tcl,$(FLOW_BUILD)/scan.log)
+
+$(PLACE_DB): $(SCAN_DB) $(FLOW_BUILD)/place.stamp
+	@echo "Placement: $(FLOW_BUILD)/place.log"
+	@$(FLOW_ENV) $(call run_logged,$(PNR_RUN) $(FLOW_SCRIPTS)/place.tcl,$(FLOW_BUILD)/place.log)
+
+$(PLACE_PICTURE): $(PLACE_DB) $(FLOW_BUILD)/picture.stamp
+	@echo "Picture: $(FLOW_BUILD)/picture.log"
+	@FLOW_DEF=$(PLACE_DB:.odb=.def) FLOW_PICTURE=$@ FLOW_TECH_LEF=$(TECH_LEF) \
+	FLOW_CELL_LEFS="$(CELL_LEFS)" FLOW_MACRO_LEFS="$(MACRO_LEFS)" \
+	$(call run_logged,$(PICTURE_RUN) $(FLOW_SCRIPTS)/picture.tcl,$(FLOW_BUILD)/picture.log)

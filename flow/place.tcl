@@ -1,0 +1,53 @@
+set flow_input $::env(FLOW_BUILD)/scan.odb
+source $::env(FLOW_SCRIPTS)/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -virtual_cts -density $::env(FLOW_PLACE_DENSITY)
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+detailed_placement
+improve_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+set cell_area [report_cells Placed]
+
+set macro_area 0.0
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match TAPCELL* [$master getName]]} {
+    set tap_area [expr {$tap_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+puts [format "Placed utilization: (cells %.0f + taps %.0f + macros %.0f) / core %.0f um2 = %.1f %%" \
+  $cell_area $tap_area $macro_area $core_area \
+  [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+
+puts "Setup:"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+puts "Hold:"
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -corner slow -group_path_count 5 -format end -digits 1
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# RESULTS
+write_db $::env(FLOW_BUILD)/place.odb
+write_def $::env(FLOW_BUILD)/place.def

@@ -1,0 +1,110 @@
+set_thread_count $::env(FLOW_THREADS)
+
+# LIBRARIES
+define_corners slow fast
+foreach lib $::env(FLOW_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FLOW_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+foreach lib $::env(FLOW_MACRO_LIBS) {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast $lib
+}
+
+# DESIGN
+if {[string match *.odb $flow_input]} {
+  read_db $flow_input
+  set_routing_layers -signal M2-M7 -clock M4-M7
+} else {
+  read_lef $::env(FLOW_TECH_LEF)
+  foreach lef [concat $::env(FLOW_CELL_LEFS) $::env(FLOW_MACRO_LEFS)] {
+    read_lef $lef
+  }
+  read_verilog $flow_input
+  link_design $::env(FLOW_TOP)
+}
+
+read_sdc $::env(FLOW_SDC)
+set_dont_use $::env(FLOW_DONT_USE)
+
+# WIRE PARASITICS
+# Layer values are those of the platform correlation. M1 carries no signal
+# capacitance there, so it gets a negligible positive value.
+set_layer_rc -layer M1 -resistance 7.04175E-02 -capacitance 1e-10
+set_layer_rc -layer M2 -resistance 4.62311E-02 -capacitance 1.84542E-01
+set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 1.53955E-01
+set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 1.89434E-01
+set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 1.71593E-01
+set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 1.76146E-01
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.47030E-01
+
+# The technology gives M8 and M9 no resistance, which stops the IR analysis,
+# so they take the values of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4E-03
+set_layer_rc -layer M9 -resistance 8.9E-03
+
+set_layer_rc -via V1 -resistance 1.72E-02
+set_layer_rc -via V2 -resistance 1.72E-02
+set_layer_rc -via V3 -resistance 1.72E-02
+set_layer_rc -via V4 -resistance 1.18E-02
+set_layer_rc -via V5 -resistance 1.18E-02
+set_layer_rc -via V6 -resistance 8.20E-03
+set_layer_rc -via V7 -resistance 8.20E-03
+set_layer_rc -via V8 -resistance 6.30E-03
+
+set_wire_rc -signal -resistance 3.23151E-02 -capacitance 1.73323E-01
+
+# Clock nets are routed on M5 and above, far below the platform's clock
+# estimate of 51 ohm/um, so the estimate takes M5.
+set_wire_rc -clock -layer M5
+
+# CELL CENSUS
+# Counts by kind and threshold voltage, from the masters' names.
+proc report_cells {title} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set counts [dict create total 0 flops 0 buffers 0 inverters 0 clock_gates 0 taps 0 macros 0 LVT 0 RVT 0 SLVT 0]
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      dict incr counts macros
+      continue
+    }
+    if {[string match TAPCELL* $name]} {
+      dict incr counts taps
+      continue
+    }
+    dict incr counts total
+    set cell_area [expr {$cell_area + $area}]
+    switch -regexp -- $name {
+      {^(DFF|SDF)} { dict incr counts flops }
+      {^(BUF|HB)} { dict incr counts buffers }
+      {^(INV|CKINV)} { dict incr counts inverters }
+      {^ICG} { dict incr counts clock_gates }
+    }
+    switch -regexp -- $name {
+      {_SL$} { dict incr counts SLVT }
+      {_L$} { dict incr counts LVT }
+      {_R$} { dict incr counts RVT }
+    }
+  }
+  set total [dict get $counts total]
+  puts [format "%s: %d cells (taps and macros apart), %.1f um2" $title $total $cell_area]
+  foreach kind {flops buffers inverters clock_gates LVT RVT SLVT} {
+    puts [format "%s:   %-12s %7d  %5.1f %%" $title $kind [dict get $counts $kind] \
+      [expr {100.0 * [dict get $counts $kind] / max($total, 1)}]]
+  }
+  puts [format "%s:   %-12s %7d" $title taps [dict get $counts taps]]
+  puts [format "%s:   %-12s %7d" $title macros [dict get $counts macros]]
+  return $cell_area
+}
+
+# ROUTER SETTINGS
+if {[info exists ::env(FLOW_TOOL_HOOKS)] && $::env(FLOW_TOOL_HOOKS) ne ""} {
+  source $::env(FLOW_TOOL_HOOKS)
+}
