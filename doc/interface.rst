@@ -302,7 +302,8 @@ The slot phase follows cmd_slot_phase. The PHY drives it as the pseudo-rank
 of lane A's slot in each cycle, and it must alternate every cycle. Lane B's
 slot in the same cycle belongs to the other pseudo-rank. A command on cmd_a
 in cycle c has cmd_a_rank equal to cmd_slot_phase in cycle c, and one on
-cmd_b has the inverse. The block follows the input in every cycle, so a
+cmd_b has the inverse. In a cycle after which cmd_slot_phase did not
+alternate, the block grants nothing. The block follows the input in every cycle, so a
 phase that the PHY changes after a reset of its own is followed within two
 cycles, and the first grant after a core reset is already in phase.
 
@@ -348,9 +349,11 @@ Ordering and shared resources
 - A full write buffer holds back write requests at the ingress, and with
   them every request behind them.
 - A write is never starved by reads, nor a read by writes: once the oldest
-  entry of a subchannel has waited AGE_LIMIT cycles and is held only by the
-  read-to-write or write-to-read turnaround, the subchannel grants nothing
-  of the other direction until that entry has been granted.
+  entry of a subchannel that is held only by the read-to-write or
+  write-to-read turnaround has been queued for AGE_LIMIT cycles, the
+  subchannel grants nothing of the other direction until that entry has
+  been granted. One grant of the other direction may still follow in the
+  cycle after the condition arises.
 
 Registers
 ---------
@@ -461,8 +464,13 @@ gated off, so tx_clk_x stops and tx_x holds its last word; that lane's
 scheduler grants nothing.
 
 The counters live in the core. A read of 0x0030 to 0x003C waits for the
-value to cross from the core, so its acknowledge comes 10 to 20 cfg_clk
-cycles after the request, and reads 0 while the core is in reset.
+value to cross from the core, so its acknowledge comes within 10 cfg_clk
+cycles of the request, and it reads 0 while the core is in reset. A write
+of CTRL is acknowledged once any parameter transfer in flight has ended.
+
+The core takes the parameter set of the last CTRL write with PARAMS_VALID
+set, also when it sends them again after a core reset; timing registers
+written since then reach the core only with the next such write.
 
 The register handshake has four phases: the requester raises reg_req with
 reg_write, reg_addr and reg_wdata stable; the block raises reg_ack, with
@@ -487,7 +495,7 @@ must run during a reset. Lengths are counted at the pin.
      - What a reset of this domain alone does
    * - rst_core_n
      - 64 core_clk cycles
-     - discards every queued request and every line in the write and return buffers; accepted requests that have not returned get no response; commands already granted still reach cmd_x and their data still reaches tx_x on time; clears the crossing FIFOs and DROP and PARITY counters; clears the core's copy of the parameters, which the register file sends again unasked
+     - discards every queued request and every line in the write and return buffers; accepted requests that have not returned get no response; commands already granted still reach cmd_x and their data still reaches tx_x on time (a read command granted just before the reset may still appear, and its data is dropped); clears the crossing FIFOs and DROP and PARITY counters; clears the core's copy of the parameters, which the register file sends again unasked
    * - rst_rx_a_n, rst_rx_b_n
      - 32 rx_clk_x cycles
      - clears the lane's capture stage and crossing FIFO; every read of that subchannel with a sector outstanding on the lane, or with one sector granted and the other still queued, returns with fab_rdata_error; reads not yet granted stay queued
@@ -496,10 +504,11 @@ must run during a reset. Lengths are counted at the pin.
      - restores every register to its reset value; the core keeps its copy of the parameters but stops granting and holds fab_req_ready low until CTRL is written with PARAMS_VALID set
 
 After every reset of the core or of a lane, the scheduler of the subchannel
-concerned grants nothing for a quiet time. The quiet time after a lane reset
-is READ_LATENCY plus 16 cycles after the last read command on that
+concerned grants nothing for a quiet time. The scheduler of a lane in reset grants
+nothing, and the quiet time after a lane reset lasts until READ_LATENCY
+plus 16 cycles have passed since the last read command on that
 subchannel. After a core reset it is the largest of T_SAME_BANK_RD,
-T_SAME_BANK_WR, T_RTW, T_WTR and READ_LATENCY plus 16, counted from the
+T_SAME_BANK_WR, T_RTW, T_WTR and READ_LATENCY, plus 16, counted from the
 moment the core has taken the parameters, so that no bank is accessed
 inside an interval that began before the reset, and every read return
 still in flight arrives while nothing is outstanding and is dropped.

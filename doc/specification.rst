@@ -126,7 +126,8 @@ to the oldest entry that is eligible for p:
   out;
 - no older entry to the same line has sector p pending (arrival order for
   one line and one pseudo-rank);
-- for a write, its line is in the write buffer (one cycle after enqueue);
+- it was enqueued at least two cycles earlier (a write's line is then in
+  the write buffer);
 - for a read whose other sector is not yet granted, the subchannel's
   return-line reserve is full;
 - the lane is on (CTRL), the parameters are valid, and the quiet time after
@@ -136,8 +137,11 @@ to the oldest entry that is eligible for p:
 The pick is an age-ordered select over QUEUE_DEPTH registered eligibility
 bits. Readiness is kept as registered bits for each entry and pseudo-rank,
 recomputed every cycle from the timers and the last grants, so the
-single-cycle loop holds only the select, the grant and the timer load. The
-loop for one pseudo-rank has two cycles, because its next slot is two cycles
+single-cycle loop holds only the select, the grant and the timer load.
+T_OTHER_BG binds every bank of the pseudo-rank and T_SAME_BG every bank of
+the group, the granted bank included, so an access in the same group waits
+the larger of the two. This is never shorter than the interface note
+requires and saves eight timers a pseudo-rank. The loop for one pseudo-rank has two cycles, because its next slot is two cycles
 later, so the eligibility bits computed in the cycle after a grant already
 see it.
 
@@ -149,13 +153,16 @@ register, which is refilled from the return buffer's free list in a later
 cycle. The two schedulers refill from one free list; the free list serves at
 most one of them each cycle, gives the lowest free line, and alternates
 its priority between the schedulers after each refill, so two schedulers
-can never take one line. When the free list is empty the reserve stays empty, first
+can never take one line. The reserve is refilled in the cycle after the request at the earliest,
+so one scheduler can take a first sector every second cycle, 0.5 lines a
+cycle, against the 0.45 that the read stream needs. When the free list is
+empty the reserve stays empty, first
 sectors of reads wait, and second sectors, writes and everything else go
 on.
 
-Yield. Each entry counts its age in cycles (saturating). When the oldest
-entry that is eligible apart from a turnaround timer has reached
-AGE_LIMIT, the scheduler stops granting sectors of the other direction on
+Yield. Each entry counts its age in cycles from enqueue (saturating).
+When the oldest entry that is eligible apart from a turnaround timer has
+reached AGE_LIMIT, the scheduler stops granting sectors of the other direction on
 that subchannel until that entry has been granted. The turnaround then
 runs out and the entry is taken, and the yield ends with that grant. This bounds the wait of a write behind a
 steady read stream, and of a read behind a steady write stream.
