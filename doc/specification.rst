@@ -239,11 +239,20 @@ In cycle m lane A may write only the return-buffer bank of pseudo-rank
 m mod 2 and lane B only the other one. A sector that arrives in the wrong
 phase waits one cycle in a 330-bit holding register while that lane's FIFO
 pop is held, and the lane then stays in phase. When the second sector of a
-line is written and the egress register is free, the first sector is read
-from its bank in the same cycle and the second is forwarded past the SRAM.
-Otherwise the line enters the ready queue, and both sectors are read later.
-The ready queue has 64 entries, so it never overflows, and the egress takes
-the oldest ready line first.
+line is written, no other line is waiting and a line may be issued, the
+first sector is read from its bank in the same cycle and the second is
+forwarded past the SRAM. Otherwise the line enters the ready queue, and both
+sectors are read later. The ready queue has 64 entries, so it never
+overflows, and the egress takes the oldest ready line first.
+
+The egress register has a skid register of one line behind it, and a line
+is issued only while the skid register is empty or no earlier read still
+waits at the macro outputs. Both conditions are registered, so
+fab_rdata_ready drives only the load enables of the two registers, and a
+read that finds both full waits in the macro outputs, which hold their data
+until the next read. The skid drains ahead of that read and is bypassed
+while empty, so with fab_rdata_ready high a line leaves every cycle and the
+read latency is unchanged.
 
 A word popped while its lane's return-order queue is empty is dropped at
 the pop and counted, without waiting for its bank phase.
