@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include model/murphi/model.mk
 -include tools/equiv.mk
+-include tools/xcheck.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/kirkwall.toml
@@ -12,7 +13,8 @@ SIGNOFF_JOBS ?= 4
 PYTHON ?= python3
 PLATFORM_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-.PHONY: help ci function early floorplan-check floorplan-check-selftest flow-gate flow-gate-selftest signoff
+.PHONY: help ci selftests function early floorplan-check floorplan-check-selftest flow-gate flow-gate-selftest \
+  slvt-share slvt-share-selftest clock-report lane-summary signoff
 
 help:
 	@echo "make ci          what CI runs: function checks, the flow, the early check, the floorplan check, equivalence"
@@ -45,27 +47,63 @@ floorplan-check-selftest:
 flow-gate: $(PLACE_DB)
 	$(PYTHON) checks/flow_gate.py --metrics $(FLOW_BUILD)/place.metrics --pending signoff/pending
 
+flow-gate-routed: $(FINAL_GDS)
+	$(PYTHON) checks/flow_gate.py --routed --metrics $(FLOW_BUILD)/route.metrics --pending signoff/pending
+
 # The gate must fail on unlisted negative slack and unconstrained endpoints.
 flow-gate-selftest:
 	@if $(PYTHON) checks/flow_gate.py --metrics tests/cases/flow_gate_bad.metrics --pending tests/cases/pending_none > build/flow_gate_selftest.log 2>&1; then \
 	  echo "flow gate passed a failing stage"; cat build/flow_gate_selftest.log; exit 1; \
 	else echo "flow gate fails on tests/cases/flow_gate_bad.metrics, as it must"; fi
 
+# SLVT SHARE
+slvt-share: $(FINAL_GDS)
+	$(PYTHON) checks/slvt_share.py $(FLOW_BUILD)/final.def
+
+slvt-share-selftest:
+	@if $(PYTHON) checks/slvt_share.py tests/cases/slvt_bad.def > build/slvt_selftest.log 2>&1; then \
+	  echo "SLVT check passed a bad netlist"; cat build/slvt_selftest.log; exit 1; \
+	else echo "SLVT check fails on tests/cases/slvt_bad.def, as it must"; fi
+
+# CLOCK TREES AND LANE WINDOWS
+# Each runs at the slow and the fast corner on the routed layout.
+CHECK_ENV = CHECK_DEF=$(FLOW_BUILD)/final.def CHECK_LEFS="$(PLATFORM_LEFS)" CHECK_SDC=$(FLOW_SDC) \
+  CHECK_PLATFORM_DIR=$(PLATFORM_DIR)
+CHECK_RUN = $(OPENROAD) -no_init -no_splash -threads 4 -exit
+
+clock-report: $(FINAL_GDS)
+	$(CHECK_ENV) CHECK_CORNER=slow CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" $(CHECK_RUN) checks/clock_report.tcl
+	$(CHECK_ENV) CHECK_CORNER=fast CHECK_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" $(CHECK_RUN) checks/clock_report.tcl
+
+lane-summary: $(FINAL_GDS)
+	$(CHECK_ENV) CHECK_CORNER=slow CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" $(CHECK_RUN) checks/lane_summary.tcl
+	$(CHECK_ENV) CHECK_CORNER=fast CHECK_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" $(CHECK_RUN) checks/lane_summary.tcl
+
 # CI
-ci: | build
-	$(MAKE) function
+selftests: | build
 	$(MAKE) floorplan-check-selftest
 	$(MAKE) flow-gate-selftest
+	$(MAKE) slvt-share-selftest
+	$(MAKE) xcheck-selftest
+
+ci: | build
+	$(MAKE) function
+	$(MAKE) selftests
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) flow-gate
-	$(MAKE) equiv
+	$(MAKE) xcheck
+	$(MAKE) gds
+	$(MAKE) flow-gate-routed
+	$(MAKE) slvt-share
+	$(MAKE) equiv EQUIV_STAGE=route
 
 build:
 	mkdir -p build
 
 # SIGN-OFF
 signoff:
-	$(MAKE) place
+	$(MAKE) gds
+	$(MAKE) xcheck clock-report lane-summary slvt-share
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/kirkwall

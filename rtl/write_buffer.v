@@ -50,7 +50,9 @@ module write_buffer (
     released_line_b <= release_line_b;
   end
 
-  assign release_mask = ({63'd0, released_a} << released_line_a) | ({63'd0, released_b} << released_line_b);
+  // A select rather than a shifted flag, so an unreset line number gives no
+  // unknown mask while nothing is released.
+  assign release_mask = (released_a ? (64'd1 << released_line_a) : 64'd0) | (released_b ? (64'd1 << released_line_b) : 64'd0);
 
   free_list u_free_list (
     .clk          (core_clk),
