@@ -25,6 +25,12 @@ PNR_VERSION = $(shell $(LAYPNR) -version 2>&1 | head -1)
 PICTURE_RUN = env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads 1 -exit
 PICTURE_VERSION = $(shell $(OPENROAD) -version 2>&1 | head -1)
 
+# GDS MERGE
+# KLayout's Python module streams the final DEF out with the cells' GDS.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
+GDS_MERGE_RUN = $(GDS_PYTHON)
+GDS_MERGE_VERSION = $(shell $(GDS_PYTHON) -c 'import klayout.db as db; print("klayout", db.__version__)' 2>&1 | head -1)
+
 # SIMULATION AND EQUIVALENCE
 SIM_RUN = $(POPPY) sim
 EQUIV_RUN = $(EQCHECK) --config
