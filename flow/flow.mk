@@ -35,6 +35,7 @@ MACRO_LIBS = $(LIB_DIR)/fakeregfile_64x64.lib
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,$(patsubst %VT,%,$(FLOW_VTS)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # DFFHQx4 has no scan twin, and scan flops come only from the scan swap.
 DONT_USE_CELLS ?= DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF*
@@ -44,6 +45,14 @@ DONT_USE_CELLS ?= DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF*
 FLOW_CORE_SIZE ?=
 FLOW_PLACE_DENSITY ?= 0.66
 
+# CLOCK TREE AND REPAIR SETTINGS
+# Times in ps. The slew aim at the slow corner keeps the clock pins well
+# under 60 ps at the typical one.
+FLOW_CTS_MAX_SKEW ?= 30
+FLOW_CTS_MAX_SLEW ?= 70
+FLOW_HOLD_MARGIN ?= 5
+FLOW_SRAM_CLOCK_GATE ?= ICGx4_ASAP7_75t_R
+
 # STAGE FILES
 SYNTH_NETLIST = $(FLOW_BUILD)/synth.v
 FLOORPLAN_DB = $(FLOW_BUILD)/floorplan.odb
@@ -51,9 +60,11 @@ SCAN_DB = $(FLOW_BUILD)/scan.odb
 PLACE_DB = $(FLOW_BUILD)/place.odb
 PLACE_PICTURE = $(FLOW_BUILD)/place.png
 CTS_DB = $(FLOW_BUILD)/cts.odb
+GLOBAL_ROUTE_DB = $(FLOW_BUILD)/global_route.odb
 ROUTE_DB = $(FLOW_BUILD)/route.odb
 FILL_DB = $(FLOW_BUILD)/fill.odb
 FINAL_GDS = $(FLOW_BUILD)/final.gds
+FINAL_PICTURE = $(FLOW_BUILD)/final.png
 ECO_DB = $(FLOW_BUILD)/eco.odb
 
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_THREADS=$(TOOL_THREADS) \
@@ -61,7 +72,10 @@ FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_THREADS=$(
   FLOW_TECH_LEF="$(TECH_LEF)" FLOW_CELL_LEFS="$(CELL_LEFS)" FLOW_MACRO_LEFS="$(MACRO_LEFS)" \
   FLOW_SLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)" FLOW_MACRO_LIBS="$(MACRO_LIBS)" \
   FLOW_DONT_USE="$(DONT_USE_CELLS)" FLOW_TOOL_HOOKS=$(PNR_HOOKS) \
-  FLOW_CORE_SIZE="$(FLOW_CORE_SIZE)" FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY)
+  FLOW_CORE_SIZE="$(FLOW_CORE_SIZE)" FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) \
+  FLOW_CTS_MAX_SKEW=$(FLOW_CTS_MAX_SKEW) FLOW_CTS_MAX_SLEW=$(FLOW_CTS_MAX_SLEW) \
+  FLOW_HOLD_MARGIN=$(FLOW_HOLD_MARGIN) FLOW_SRAM_CLOCK_GATE=$(FLOW_SRAM_CLOCK_GATE) \
+  FLOW_RCX_RULES=$(RCX_RULES)
 
 # INPUT STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when
@@ -87,7 +101,24 @@ $(FLOW_BUILD)/scan.stamp: FORCE
 	$(call write_stamp,$(FLOW_SETTINGS),$(FLOW_COMMON) $(FLOW_SCRIPTS)/scan_swap.tcl)
 
 $(FLOW_BUILD)/place.stamp: FORCE
-	$(call write_stamp,$(FLOW_SETTINGS) $(FLOW_PLACE_DENSITY),$(FLOW_COMMON) $(FLOW_SCRIPTS)/place.tcl)
+	$(call write_stamp,$(FLOW_SETTINGS) $(FLOW_PLACE_DENSITY),$(FLOW_COMMON) $(addprefix $(FLOW_SCRIPTS)/,place.tcl scan_stitch.tcl) constraints/scan_chains.tcl)
+
+$(FLOW_BUILD)/cts.stamp: FORCE
+	$(call write_stamp,$(FLOW_SETTINGS) $(FLOW_CTS_MAX_SKEW) $(FLOW_CTS_MAX_SLEW) $(FLOW_HOLD_MARGIN) $(FLOW_SRAM_CLOCK_GATE),\
+	  $(FLOW_COMMON) $(addprefix $(FLOW_SCRIPTS)/,cts.tcl clock_reports.tcl))
+
+$(FLOW_BUILD)/global_route.stamp: FORCE
+	$(call write_stamp,$(FLOW_SETTINGS) $(FLOW_HOLD_MARGIN),$(FLOW_COMMON) $(FLOW_SCRIPTS)/global_route.tcl)
+
+$(FLOW_BUILD)/route.stamp: FORCE
+	$(call write_stamp,$(FLOW_SETTINGS),$(FLOW_COMMON) $(addprefix $(FLOW_SCRIPTS)/,route.tcl clock_reports.tcl) $(RCX_RULES))
+
+$(FLOW_BUILD)/fill.stamp: FORCE
+	$(call write_stamp,$(FLOW_SETTINGS),$(FLOW_COMMON) $(FLOW_SCRIPTS)/fill.tcl)
+
+$(FLOW_BUILD)/gds.stamp: FORCE
+	$(call write_stamp,$(GDS_MERGE_VERSION) $(GDS_ALLOW_EMPTY),\
+	  $(FLOW_SCRIPTS)/gds_merge.py $(GDS_TECH) $(CELL_GDS))
 
 $(FLOW_BUILD)/picture.stamp: FORCE
 	$(call write_stamp,$(PICTURE_VERSION),$(FLOW_SCRIPTS)/picture.tcl)
@@ -96,7 +127,7 @@ $(FLOW_BUILD)/picture.stamp: FORCE
 run_logged = /usr/bin/time -a -o $(2) -f "Stage run time %e s, peak memory %M kB" \
   $(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "Failed, see $(2)"; exit 1; }
 
-.PHONY: synth floorplan scan place picture FORCE
+.PHONY: synth floorplan scan place picture cts global_route route fill gds final_picture FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -104,6 +135,12 @@ floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
 place: $(PLACE_DB)
 picture: $(PLACE_PICTURE)
+cts: $(CTS_DB)
+global_route: $(GLOBAL_ROUTE_DB)
+route: $(ROUTE_DB)
+fill: $(FILL_DB)
+gds: $(FINAL_GDS)
+final_picture: $(FINAL_PICTURE)
 
 $(SYNTH_NETLIST): $(FLOW_BUILD)/synth.stamp
 	@test -n "$(RTL_FILES)" || { echo "No RTL files in $(DESIGN_JSON)"; exit 1; }
@@ -129,6 +166,42 @@ $(PLACE_DB): $(SCAN_DB) $(FLOW_BUILD)/place.stamp
 
 $(PLACE_PICTURE): $(PLACE_DB) $(FLOW_BUILD)/picture.stamp
 	@echo "Picture: $(FLOW_BUILD)/picture.log"
-	@FLOW_DEF=$(PLACE_DB:.odb=.def) FLOW_PICTURE=$@ FLOW_TECH_LEF=$(TECH_LEF) \
+	@FLOW_DEF=$(PLACE_DB:.odb=.def) FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.25 FLOW_TECH_LEF=$(TECH_LEF) \
 	FLOW_CELL_LEFS="$(CELL_LEFS)" FLOW_MACRO_LEFS="$(MACRO_LEFS)" \
 	$(call run_logged,$(PICTURE_RUN) $(FLOW_SCRIPTS)/picture.tcl,$(FLOW_BUILD)/picture.log)
+
+$(CTS_DB): $(PLACE_DB) $(FLOW_BUILD)/cts.stamp
+	@echo "Clock tree: $(FLOW_BUILD)/cts.log"
+	@$(FLOW_ENV) $(call run_logged,$(PNR_RUN) $(FLOW_SCRIPTS)/cts.tcl,$(FLOW_BUILD)/cts.log)
+
+$(GLOBAL_ROUTE_DB): $(CTS_DB) $(FLOW_BUILD)/global_route.stamp
+	@echo "Global route: $(FLOW_BUILD)/global_route.log"
+	@$(FLOW_ENV) $(call run_logged,$(PNR_RUN) $(FLOW_SCRIPTS)/global_route.tcl,$(FLOW_BUILD)/global_route.log)
+
+$(ROUTE_DB): $(GLOBAL_ROUTE_DB) $(FLOW_BUILD)/route.stamp
+	@echo "Detailed route: $(FLOW_BUILD)/route.log"
+	@$(FLOW_ENV) $(call run_logged,$(PNR_RUN) $(FLOW_SCRIPTS)/route.tcl,$(FLOW_BUILD)/route.log)
+
+# The fill stage also writes the final DEF and netlist.
+$(FILL_DB): $(ROUTE_DB) $(FLOW_BUILD)/fill.stamp
+	@echo "Fill: $(FLOW_BUILD)/fill.log"
+	@$(FLOW_ENV) $(call run_logged,$(PNR_RUN) $(FLOW_SCRIPTS)/fill.tcl,$(FLOW_BUILD)/fill.log)
+
+# GDS
+# The SRAM view has no layout, so its cell may stay empty. The final picture
+# is drawn at 0.5 um a pixel to keep it small.
+GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach vt,$(patsubst %VT,%,$(FLOW_VTS)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY ?= fakeregfile.*
+
+$(FINAL_GDS): $(FILL_DB) $(FLOW_BUILD)/gds.stamp
+	@echo "GDS: $(FLOW_BUILD)/gds.log"
+	@GDS_DEF=$(FLOW_BUILD)/final.def GDS_OUTPUT=$@ GDS_TECH=$(GDS_TECH) GDS_CELLS="$(CELL_GDS)" \
+	GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
+	$(call run_logged,$(GDS_MERGE_RUN) $(FLOW_SCRIPTS)/gds_merge.py,$(FLOW_BUILD)/gds.log)
+
+$(FINAL_PICTURE): $(FILL_DB) $(FLOW_BUILD)/picture.stamp
+	@echo "Picture: $(FLOW_BUILD)/final_picture.log"
+	@FLOW_DEF=$(FLOW_BUILD)/final.def FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.5 FLOW_TECH_LEF=$(TECH_LEF) \
+	FLOW_CELL_LEFS="$(CELL_LEFS)" FLOW_MACRO_LEFS="$(MACRO_LEFS)" \
+	$(call run_logged,$(PICTURE_RUN) $(FLOW_SCRIPTS)/picture.tcl,$(FLOW_BUILD)/final_picture.log)

@@ -18,4 +18,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.25 $::env(FLOW_PICTURE)
+save_image -resolution $::env(FLOW_PICTURE_RESOLUTION) $::env(FLOW_PICTURE)

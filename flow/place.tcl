@@ -7,7 +7,11 @@ set dbu [$block getDbUnitsPerMicron]
 # GLOBAL PLACEMENT
 global_placement -timing_driven -virtual_cts -density $::env(FLOW_PLACE_DENSITY)
 
+# SCAN CHAINS
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+
 # ELECTRICAL REPAIR
+# This also gives scan_en its buffer tree.
 estimate_parasitics -placement
 repair_design
 
@@ -49,5 +53,6 @@ report_checks -path_delay min -corner fast -group_path_count 5 -format end -digi
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # RESULTS
+write_metrics place
 write_db $::env(FLOW_BUILD)/place.odb
 write_def $::env(FLOW_BUILD)/place.def

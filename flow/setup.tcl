@@ -26,7 +26,18 @@ if {[string match *.odb $flow_input]} {
   link_design $::env(FLOW_TOP)
 }
 
-read_sdc $::env(FLOW_SDC)
+# CONSTRAINTS
+# Names that match nothing are counted for the stage metrics.
+proc read_constraints {} {
+  tee -variable messages [list read_sdc $::env(FLOW_SDC)]
+  set ::unmatched_constraints [regexp -all -line {^\[WARNING STA-\d+\] .* not found\.$} $messages]
+
+  # The functional constraints hold scan_en at 0, which hides the shift
+  # paths. It is left free in the flow, so that hold repair covers the chains
+  # and repair_design buffers the enable.
+  unset_case_analysis [get_ports scan_en]
+}
+read_constraints
 set_dont_use $::env(FLOW_DONT_USE)
 
 # WIRE PARASITICS
@@ -102,6 +113,120 @@ proc report_cells {title} {
   puts [format "%s:   %-12s %7d" $title taps [dict get $counts taps]]
   puts [format "%s:   %-12s %7d" $title macros [dict get $counts macros]]
   return $cell_area
+}
+
+# STAGE METRICS
+# One line a figure, setup at the slow corner and hold at the fast one, in
+# ns and um. Routed stages add the routing figures that they pass in.
+proc write_metrics {stage {routing {}}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set metrics [dict create]
+
+  # Figures are those of the functional mode, with scan_en held at 0 as its
+  # constraints say.
+  set_case_analysis 0 [get_ports scan_en]
+  dict set metrics setup_wns_ns [format %.4f [expr {[sta::worst_slack -max -corner slow] / 1000.0}]]
+  dict set metrics setup_tns_ns [format %.4f [expr {[sta::total_negative_slack -max -corner slow] / 1000.0}]]
+  dict set metrics hold_wns_ns [format %.4f [expr {[sta::worst_slack -min -corner fast] / 1000.0}]]
+  dict set metrics hold_tns_ns [format %.4f [expr {[sta::total_negative_slack -min -corner fast] / 1000.0}]]
+
+  tee -variable unconstrained -quiet {check_setup -verbose -unconstrained_endpoints}
+  set count 0
+  regexp {There are (\d+) unconstrained endpoints} $unconstrained -> count
+  dict set metrics unconstrained_endpoints $count
+  dict set metrics unmatched_constraints $::unmatched_constraints
+  unset_case_analysis [get_ports scan_en]
+
+  # Macros must lie inside the core, on the manufacturing grid, fixed and
+  # clear of each other.
+  set grid [expr {max(1, $dbu / 1000)}]
+  set core [$block getCoreArea]
+  set macros {}
+  set illegal 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lassign [$inst getLocation] x y
+      if {![$inst isFixed] || $x % $grid || $y % $grid
+          || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+          || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        incr illegal
+      }
+      foreach other $macros {
+        if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax]
+            && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+          incr illegal
+        }
+      }
+      lappend macros $box
+    }
+  }
+  dict set metrics illegal_macros $illegal
+
+  set unconnected 0
+  set unplaced 0
+  set counts [dict create instances 0 std_cells 0 flops 0 buffers 0 inverters 0 clock_gates 0 \
+    macros 0 taps 0 fillers 0 slvt_cells 0]
+  set cell_area 0.0
+  set tap_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    dict incr counts instances
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr unconnected
+      }
+    }
+    set master [$inst getMaster]
+    set name [$master getName]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      dict incr counts macros
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {[string match TAPCELL* $name]} {
+      dict incr counts taps
+      set tap_area [expr {$tap_area + $area}]
+      continue
+    }
+    if {[string match FILLER* $name] || [string match DECAP* $name]} {
+      dict incr counts fillers
+      continue
+    }
+    dict incr counts std_cells
+    set cell_area [expr {$cell_area + $area}]
+    switch -regexp -- $name {
+      {^(DFF|SDF)} { dict incr counts flops }
+      {^(BUF|HB)} { dict incr counts buffers }
+      {^(INV|CKINV)} { dict incr counts inverters }
+      {^ICG} { dict incr counts clock_gates }
+    }
+    if {[string match *_SL $name]} {
+      dict incr counts slvt_cells
+    }
+  }
+  dict set metrics unconnected_supply_pins $unconnected
+  dict set metrics unplaced_instances $unplaced
+  dict set metrics cell_area_um2 [format %.1f $cell_area]
+  set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+  dict set metrics utilization_pct [format %.2f [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+  dict set metrics slvt_pct [format %.2f [expr {100.0 * [dict get $counts slvt_cells] / max(1, [dict get $counts std_cells])}]]
+  dict for {kind count} $counts {
+    dict set metrics ${kind}_count $count
+  }
+  set metrics [dict merge $metrics $routing]
+
+  set file [open $::env(FLOW_BUILD)/$stage.metrics w]
+  dict for {name value} $metrics {
+    puts $file "$name $value"
+    puts "Metric: $name $value"
+  }
+  close $file
 }
 
 # ROUTER SETTINGS
