@@ -37,9 +37,9 @@ set_multicycle_path 0 -setup -to [get_ports {tx_a_* tx_b_*}]
 set_multicycle_path -1 -hold -to [get_ports {tx_a_* tx_b_*}]
 
 # SCAN
-# Nothing samples the chains in functional mode, so the scan ports keep the
-# whole cycle and no outside budget.
-set_input_delay {*}$core_outside -max 0 [get_ports scan_in*]
+# Nothing samples the chains in functional mode, so the scan ports take the
+# fabric ports' budget beside them.
+set_input_delay {*}$core_outside -max 410 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 410 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]

@@ -14,21 +14,29 @@ set_case_analysis 1 [get_ports scan_en]
 source constraints/kirkwall_common.sdc
 
 # RX AND TX LANES
-# The pin windows hold for functional transfers only. While the chains shift,
-# the lanes are budgeted like the command port beside them.
+# The pin windows hold for functional transfers only. While the chains shift
+# the scan flops take their scan inputs, so the lane inputs are held by the
+# tester and keep their functional window, counted from the clock's mean
+# arrival. The TX outputs are budgeted like the command port beside them.
 set rx_a_outside [at_mean_arrival rx_clk_a]
 set rx_b_outside [at_mean_arrival rx_clk_b]
-set_input_delay {*}$rx_a_outside -max 360 [get_ports rx_a_*]
-set_input_delay {*}$rx_a_outside -min 0 [get_ports rx_a_*]
-set_input_delay {*}$rx_b_outside -max 360 [get_ports rx_b_*]
-set_input_delay {*}$rx_b_outside -min 0 [get_ports rx_b_*]
+set_input_delay {*}$rx_a_outside -max 649 [get_ports rx_a_*]
+set_input_delay {*}$rx_a_outside -min 260 [get_ports rx_a_*]
+set_input_delay {*}$rx_b_outside -max 649 [get_ports rx_b_*]
+set_input_delay {*}$rx_b_outside -min 260 [get_ports rx_b_*]
 set_output_delay {*}$core_outside -max 360 [get_ports {tx_a_* tx_b_*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {tx_a_* tx_b_*}]
 
 # SCAN
-# The tester drives and samples the chains with half of the shift cycle on
-# each side of the block.
-set_input_delay {*}$core_outside -max 5000 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 5000 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# The tester drives and samples each chain on the clock of its own domain,
+# with half of the shift cycle on each side of the block.
+source constraints/scan_chains.tcl
+dict for {clock range} $scan_chain_clocks {
+  set outside [at_mean_arrival $clock]
+  for {set chain [lindex $range 0]} {$chain <= [lindex $range 1]} {incr chain} {
+    set_input_delay {*}$outside -max 5000 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -max 5000 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+  }
+}

@@ -37,8 +37,8 @@ input_ns = [0.0, 0.36]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
 
 [[timing.port]]
 name = "scan_*"
@@ -48,8 +48,9 @@ output_ns = [0.0, 5.0]
 
 # FUNCTIONAL PORTS IN SHIFT MODE
 # The functional budgets are kept while the chains shift, so every endpoint
-# stays constrained in that mode too. The lane windows hold for functional
-# transfers only, so in shift the lanes take the command port's budget.
+# stays constrained in that mode too. The RX lanes keep their functional
+# window, counted from the mean clock arrival, and the TX lanes take the
+# command port's budget.
 [[timing.port]]
 name = "fab_*"
 modes = ["shift"]
@@ -71,12 +72,12 @@ output_ns = [0.0, 2.5]
 [[timing.port]]
 name = "rx_a_*"
 modes = ["shift"]
-input_ns = [0.0, 0.36]
+input_ns = [0.26, 0.649]
 
 [[timing.port]]
 name = "rx_b_*"
 modes = ["shift"]
-input_ns = [0.0, 0.36]
+input_ns = [0.26, 0.649]
 
 [[timing.port]]
 name = "tx_a_*"
