@@ -81,7 +81,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=resets",
+      "+test=reset_core",
+      "+test=reset_lane",
+      "+test=backpressure",
+      "+test=timing",
+      "+test=registers",
+      "+test=errors"
     ]
   },
   "spec": "doc/specification.rst",
