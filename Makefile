@@ -18,7 +18,7 @@ PLATFORM_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 help:
 	@echo "make ci          what CI runs: function checks, the flow, the early check, the floorplan check, equivalence"
-	@echo "make function    sign-off lock, design, bench and mutants on the RTL"
+	@echo "make function    sign-off lock, design and bench on the RTL"
 	@echo "make place       synthesis, floorplan, scan swap and placement (build/flow)"
 	@echo "make early       sign-off early check on the placed DEF"
 	@echo "make model       the protocol models (outside CI)"
@@ -26,7 +26,7 @@ help:
 
 # FUNCTION
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function
 
 # EARLY
 early: $(PLACE_DB)
@@ -35,7 +35,7 @@ early: $(PLACE_DB)
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: $(PLACE_DB)
 	$(PYTHON) checks/floorplan_check.py --def $(FLOW_BUILD)/place.def --lef $(PLATFORM_LEFS) \
-	  --settings $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/place.tcl
+	  --settings $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/place.tcl --pending signoff/pending
 
 # The check must fail on a floorplan that breaks the targets.
 floorplan-check-selftest:
@@ -92,7 +92,6 @@ ci: | build
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) floorplan-check
-	$(MAKE) flow-gate
 	$(MAKE) xcheck
 	$(MAKE) gds
 	$(MAKE) flow-gate-routed

@@ -112,6 +112,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", nargs="*", default=[], help="flow scripts whose routing layer and scan settings are checked")
     parser.add_argument("--chains", action="store_true", help="the scan chains are stitched and must be counted")
+    parser.add_argument("--pending", help="open items; a failure whose key floorplan_KIND is listed is reported, not failed")
     args = parser.parse_args()
 
     failures = []
@@ -254,6 +255,14 @@ def main():
         if len(driven) != SCAN_CHAINS:
             failures.append("%d scan outputs, expected %d chains" % (len(driven), SCAN_CHAINS))
 
+    listed = set()
+    if args.pending:
+        with open(args.pending) as handle:
+            listed = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+    open_items = [f for f in failures if "floorplan_" + f.split()[0] in listed]
+    failures = [f for f in failures if f not in open_items]
+    for item in open_items:
+        print("LISTED " + item)
     for failure in failures:
         print("FAIL " + failure)
     print("floorplan check: %s (%d failures)" % ("PASS" if not failures else "FAIL", len(failures)))

@@ -10,7 +10,7 @@ import sys
 RULES = [
     ("setup_wns_ns", lambda v: v < 0, "kirkwall:slack:setup/func/*"),
     ("hold_wns_ns", lambda v: v < 0, "kirkwall:slack:hold/func/*"),
-    ("unconstrained_endpoints", lambda v: v > 0, "kirkwall:constrained"),
+    ("unconstrained_endpoints", lambda v: v > 0, "flow_unconstrained_endpoints"),
     ("unmatched_constraints", lambda v: v > 0, "kirkwall:sdc"),
     ("illegal_macros", lambda v: v > 0, "kirkwall:macros"),
     ("unconnected_supply_pins", lambda v: v > 0, "kirkwall:grid"),

@@ -38,8 +38,14 @@ set_multicycle_path -1 -hold -to [get_ports {tx_a_* tx_b_*}]
 
 # SCAN
 # Nothing samples the chains in functional mode, so the scan ports take the
-# fabric ports' budget beside them.
-set_input_delay {*}$core_outside -max 410 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 410 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# fabric ports' budget, each against the clock of its own chain.
+source constraints/scan_chains.tcl
+dict for {clock range} $scan_chain_clocks {
+  set outside [at_mean_arrival $clock]
+  for {set chain [lindex $range 0]} {$chain <= [lindex $range 1]} {incr chain} {
+    set_input_delay {*}$outside -max 410 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -max 410 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+  }
+}
