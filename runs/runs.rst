@@ -1,0 +1,67 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) for setup and at the fast corner for hold, with 5%
+derates, 27 ps setup and 8 ps hold uncertainty, in ns. Before the clock
+tree the clocks are ideal. Area is the placed cell area without fill, taps
+and macros. Commits are those of the RTL and flow that the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - trial-1
+     - f88c12c
+     - placement
+     - 64,317 synthesized, 71,286 placed
+     - -0.154
+     - -31.1
+     - -0.003
+     - not routed
+     - not routed
+     - 12,644
+     - *Trial synthesis and first placement*
+   * - trial-2
+     - 4358d24
+     - synthesis
+     - 75,849 synthesized
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - 16,830 with macros
+     - *Trial synthesis and first placement*
+   * - route-1
+     - 4358d24
+     - GDS, sign-off timing, layout and decks
+     - 75,849 synthesized, 103,976 placed
+     - +0.030
+     - 0.0
+     - -0.001
+     - 0
+     - 0 router, drc passed
+     - 15,707
+     - *First routed layout and first sign-off run*
+   * - route-2
+     - c2cb089
+     - GDS
+     - 75,998 synthesized, 98,422 placed
+     - +0.029
+     - 0.0
+     - -0.001
+     - 0
+     - 0 router, not run by sign-off
+     - 15,182
+     - *First routed layout and first sign-off run*
