@@ -71,7 +71,7 @@ stage, and its result is entered once that run exists.
      - A steady read stream reloads the read-to-write turnaround every cycle, so a queued write, and any read of its line behind it, waits forever.
      - high
      - Yield rule: once the oldest entry held only by a turnaround reaches AGE_LIMIT, the subchannel grants nothing of the other direction until that entry is granted.
-     - bench starvation run, in both directions
+     - bench run test=timing, in both directions; the write behind reads passes, and a read behind writes still waits past the bound for its second sector, which is listed open
    * - R2-2
      - After a core reset, write data left waiting is paired with the wrong write request.
      - high

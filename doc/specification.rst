@@ -422,8 +422,12 @@ return-buffer columns is sized for about 6 mW an SRAM.
 Size
 ----
 
-The trial synthesis count and the chosen QUEUE_DEPTH are recorded in the
-run table. The throughput target needs 16 or more entries.
+Trial synthesis gave 66,103 cells at QUEUE_DEPTH 24 and 75,849 at 32
+(runs trial-1 and trial-2 in the run table). Depth 32, the largest of the
+accepted range, comes nearest to the planned 85,000 cells and is set in the
+RTL. The throughput target needs 16 or more entries. With the floorplan
+sized for 62%, the first placement gave 56% and the routed layout 57.8%,
+so the core is about 7% larger than the target asks.
 
 Test and sign-off names
 -----------------------
