@@ -70,8 +70,8 @@ stage, and its result is entered once that run exists.
    * - R2-1
      - A steady read stream reloads the read-to-write turnaround every cycle, so a queued write, and any read of its line behind it, waits forever.
      - high
-     - Yield rule: once the oldest entry held only by a turnaround reaches AGE_LIMIT, the subchannel grants nothing of the other direction until that entry is granted.
-     - bench run test=timing, in both directions; the write behind reads passes, and a read behind writes still waits past the bound for its second sector, which is listed open
+     - Yield rule: once an entry held only by a turnaround reaches AGE_LIMIT, the oldest such entry is served, and the subchannel grants nothing of the other direction until both of its sectors are granted.
+     - bench run test=timing, in both directions (a write behind reads and a read behind writes, both sectors within the bound)
    * - R2-2
      - After a core reset, write data left waiting is paired with the wrong write request.
      - high

@@ -348,12 +348,13 @@ Ordering and shared resources
   blocks nothing behind it.
 - A full write buffer holds back write requests at the ingress, and with
   them every request behind them.
-- A write is never starved by reads, nor a read by writes: once the oldest
-  entry of a subchannel that is held only by the read-to-write or
-  write-to-read turnaround has been queued for AGE_LIMIT cycles, the
-  subchannel grants nothing of the other direction until that entry has
-  been granted. One grant of the other direction may still follow in the
-  cycle after the condition arises.
+- A write is never starved by reads, nor a read by writes: once an entry
+  of a subchannel that is held only by the read-to-write or write-to-read
+  turnaround has been queued for AGE_LIMIT cycles, the subchannel takes the
+  oldest such entry and grants nothing of the other direction until both
+  sectors of that entry have been granted. One grant of the other direction
+  may still follow in the cycle after the condition arises. The stop ends
+  early if an older request to the same line is still waiting.
 
 Registers
 ---------

@@ -161,11 +161,17 @@ sectors of reads wait, and second sectors, writes and everything else go
 on.
 
 Yield. Each entry counts its age in cycles from enqueue (saturating).
-When the oldest entry that is eligible apart from a turnaround timer has
-reached AGE_LIMIT, the scheduler stops granting sectors of the other direction on
-that subchannel until that entry has been granted. The turnaround then
-runs out and the entry is taken, and the yield ends with that grant. This bounds the wait of a write behind a
-steady read stream, and of a read behind a steady write stream.
+Once an entry that is eligible apart from a turnaround timer has reached
+AGE_LIMIT, the scheduler takes the oldest such entry and stops granting
+sectors of the other direction on that subchannel until both sectors of
+that entry have been granted. The turnaround then runs out and the entry is
+taken. The yield also ends early when an older entry on the same line must
+go first, because that entry may be of the stopped direction, and it goes on
+at once with the next aged entry if there is one. This bounds the wait of a
+write behind a steady read stream, and of a read behind a steady write
+stream, to AGE_LIMIT, one turnaround and one same-bank interval (for the one
+grant of the other direction that may still follow), plus the bank timing
+of the entry's own sectors.
 
 Each grant is registered and appears on the command port in the next cycle.
 A write's grant also sends the line and pseudo-rank to the write buffer. A

@@ -330,6 +330,7 @@ module scheduler #(
   wire grant_gate = params_valid & lane_on & ~core_quiet & ~lane_quiet & ~lane_in_reset;
 
   wire [DEPTH-1:0] near;                 // eligible apart from the turnaround
+  wire [DEPTH-1:0] line_blocked;         // an older entry on the same line goes first
   wire [DEPTH-1:0] turn_clear;
   wire [DEPTH-1:0] eligible_next;
 
@@ -347,6 +348,7 @@ module scheduler #(
         assign older_blockers[j] = blockers[j] & older[j*DEPTH+i];
       end
 
+      assign line_blocked[i] = |older_blockers;
       assign near[i] = pending_next[i] & bank_clear & group_clear & rank_clear & ~|older_blockers & grant_gate;
       assign turn_clear[i] = entry_write[i] ? write_clear : read_clear;
       assign eligible_next[i] = near[i] & turn_clear[i] & ~(hold_now & (entry_write[i] == hold_now_write));
@@ -355,11 +357,13 @@ module scheduler #(
 
   reg [DEPTH-1:0] near_q;
   reg [DEPTH-1:0] turn_blocked_q;
+  reg [DEPTH-1:0] line_blocked_q;
 
   always @(posedge core_clk) begin
     rank_q <= rank_next;
     near_q <= near;
     turn_blocked_q <= near & ~turn_clear;
+    line_blocked_q <= line_blocked;
   end
 
   always @(posedge core_clk) begin
@@ -370,27 +374,30 @@ module scheduler #(
   end
 
   // STARVATION HOLD
-  // Once the oldest entry held back only by a turnaround has reached
-  // AGE_LIMIT, the other direction stops until a grant in its direction.
-  wire [DEPTH-1:0] oldest_near;
+  // Once an entry held back only by a turnaround has reached AGE_LIMIT, the
+  // oldest such entry is served: the other direction stops until both of
+  // its sectors are granted.
+  wire [DEPTH-1:0] aged_pick;
 
   age_select #(
     .DEPTH (DEPTH)
-  ) u_oldest_near (
-    .request (near_q),
+  ) u_oldest_aged (
+    .request (near_q & turn_blocked_q & entry_old),
     .older   (older),
-    .grant   (oldest_near)
+    .grant   (aged_pick)
   );
 
-  wire hold_start = |(oldest_near & turn_blocked_q & entry_old);
-  wire aged_write = |(oldest_near & entry_write);
+  reg  [DEPTH-1:0] hold_entry;
 
-  wire hold_end = cmd_valid & (cmd_write != hold_write);
-  wire hold_keep = hold_active & ~hold_end;
+  wire hold_start = |aged_pick;
+  wire aged_write = |(aged_pick & entry_write);
+
+  // The hold also ends when an older entry on the same line must go first,
+  // because that entry may be of the stopped direction.
+  wire hold_keep = hold_active & |(hold_entry & occupied & ~line_blocked_q);
 
   // A hold that ends while another aged entry waits on a turnaround goes on
-  // at once. Otherwise the other sector of a partly granted entry would meet
-  // a fresh turnaround from the grants of the gap.
+  // at once with that entry.
   assign hold_now = hold_keep | hold_start;
   assign hold_now_write = hold_keep ? hold_write : ~aged_write;
 
@@ -398,9 +405,12 @@ module scheduler #(
     if (core_reset) begin
       hold_active <= 1'b0;
       hold_write <= 1'b0;
+      hold_entry <= {DEPTH{1'b0}};
     end else begin
       hold_active <= hold_now;
       hold_write <= hold_now_write;
+      if (~hold_keep)
+        hold_entry <= aged_pick;
     end
   end
 
