@@ -71,14 +71,21 @@ set_false_path -hold -from [get_clocks core_clk] -to $core_into_lane_b
 # cfg_clk into core_clk
 # The parameter snapshot and the counter select are held while their request
 # is high, and the core loads them only on the synchronized request.
-set cfg_into_core [get_cells {u_register_file*_sync*first* u_register_file*params_copy* u_register_file*count_value*}]
+set cfg_into_core [get_cells {
+  u_register_file*u_params_request_sync*first* u_register_file*u_params_level_sync*first*
+  u_register_file*u_count_request_sync*first* u_register_file*u_lane_a_on_sync*first*
+  u_register_file*u_lane_b_on_sync*first* u_register_file*params_copy* u_register_file*count_value*}]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks cfg_clk] -to $cfg_into_core
 set_false_path -hold -from [get_clocks cfg_clk] -to $cfg_into_core
 
 # core_clk into cfg_clk
 # The counter value is held until the request falls, and reg_rdata takes it
 # only on the synchronized acknowledge.
-set core_into_cfg [get_cells {u_register_file*_sync*first* u_register_file*reg_rdata*}]
+set core_into_cfg [get_cells {
+  u_register_file*u_params_ack_sync*first* u_register_file*u_count_ack_sync*first*
+  u_register_file*u_core_reset_sync*first* u_register_file*u_loaded_sync*first*
+  u_register_file*u_lane_a_reset_sync*first* u_register_file*u_lane_b_reset_sync*first*
+  u_register_file*reg_rdata*}]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to $core_into_cfg
 set_false_path -hold -from [get_clocks core_clk] -to $core_into_cfg
 
