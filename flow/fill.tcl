@@ -1,4 +1,4 @@
-set flow_input $::env(FLOW_BUILD)/route.odb
+set flow_input $::env(FLOW_BUILD)/eco.odb
 source $::env(FLOW_SCRIPTS)/setup.tcl
 
 set block [ord::get_db_block]
@@ -29,8 +29,8 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $::env(FLOW_BUILD)/final.v
 
 # FINAL FIGURES
-# Routing figures are those of the detailed route, which filling leaves as
-# they are.
+# Routing figures are those of the detailed route, or of the ECO's route
+# where it ran one, which filling leaves as they are.
 set routing {}
 set metrics_file [open $::env(FLOW_BUILD)/route.metrics]
 foreach line [split [read $metrics_file] \n] {
@@ -42,5 +42,14 @@ close $metrics_file
 if {[dict size $routing] != 4} {
   error "route.metrics lacks routing figures"
 }
+set metrics_file [open $::env(FLOW_BUILD)/eco.metrics]
+set eco_metrics [read $metrics_file]
+if {[regexp -line {^eco_router_violations (\S+)$} $eco_metrics -> eco_violations]} {
+  dict set routing router_violations $eco_violations
+}
+if {[regexp -line {^eco_unrouted_nets (\S+)$} $eco_metrics -> eco_unrouted]} {
+  dict set routing unrouted_nets $eco_unrouted
+}
+close $metrics_file
 extract_parasitics -for_timing -ext_model_file $::env(FLOW_RCX_RULES)
 write_metrics fill $routing

@@ -9,8 +9,9 @@ report_cells Netlist
 
 # CORE SIZE
 # Flops are counted at the area of their scan twin, because the swap follows
-# this stage. Hold buffers at the SRAM inputs, taps, clock trees and repair
-# add about 20 % to the cells, and 62 % is the target for the placed design.
+# this stage. Port buffers, taps, clock trees and repair added 9 % to the
+# cells from synthesis to the routed layout (run route-2), and 62 % is the
+# target for the finished design.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -26,12 +27,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-set placed_area [expr {$cell_area * 1.2 + $macro_area}]
+set growth 1.09
+set placed_area [expr {$cell_area * $growth + $macro_area}]
 set core_area [expr {$placed_area / 0.62}]
 set core_width [expr {sqrt($core_area / 1.4)}]
 set core_height [expr {1.4 * $core_width}]
-puts [format "Core estimate: cells %.0f um2 (scan flops counted) x 1.2 + macros %.0f um2 = %.0f um2 placed" \
-  $cell_area $macro_area $placed_area]
+puts [format "Core estimate: cells %.0f um2 (scan flops counted) x %.2f + macros %.0f um2 = %.0f um2 placed" \
+  $cell_area $growth $macro_area $placed_area]
 puts [format "Core estimate: %.0f um2 / 0.62 = %.0f um2, %.1f um wide by %.1f um tall at 1.4:1" \
   $placed_area $core_area $core_width $core_height]
 

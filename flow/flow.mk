@@ -50,7 +50,10 @@ FLOW_PLACE_DENSITY ?= 0.66
 # under 60 ps at the typical one.
 FLOW_CTS_MAX_SKEW ?= 30
 FLOW_CTS_MAX_SLEW ?= 70
-FLOW_HOLD_MARGIN ?= 5
+FLOW_HOLD_MARGIN ?= 10
+# The ECO on the routed database repairs hold to a smaller margin, because
+# the extracted wires are then known.
+FLOW_ECO_HOLD_MARGIN ?= 3
 FLOW_SRAM_CLOCK_GATE ?= ICGx4_ASAP7_75t_R
 
 # STAGE FILES
@@ -74,7 +77,7 @@ FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_THREADS=$(
   FLOW_DONT_USE="$(DONT_USE_CELLS)" FLOW_TOOL_HOOKS=$(PNR_HOOKS) \
   FLOW_CORE_SIZE="$(FLOW_CORE_SIZE)" FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) \
   FLOW_CTS_MAX_SKEW=$(FLOW_CTS_MAX_SKEW) FLOW_CTS_MAX_SLEW=$(FLOW_CTS_MAX_SLEW) \
-  FLOW_HOLD_MARGIN=$(FLOW_HOLD_MARGIN) FLOW_SRAM_CLOCK_GATE=$(FLOW_SRAM_CLOCK_GATE) \
+  FLOW_HOLD_MARGIN=$(FLOW_HOLD_MARGIN) FLOW_ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) FLOW_SRAM_CLOCK_GATE=$(FLOW_SRAM_CLOCK_GATE) \
   FLOW_RCX_RULES=$(RCX_RULES)
 
 # INPUT STAMPS
@@ -113,6 +116,10 @@ $(FLOW_BUILD)/global_route.stamp: FORCE
 $(FLOW_BUILD)/route.stamp: FORCE
 	$(call write_stamp,$(FLOW_SETTINGS),$(FLOW_COMMON) $(addprefix $(FLOW_SCRIPTS)/,route.tcl clock_reports.tcl) $(RCX_RULES))
 
+$(FLOW_BUILD)/eco.stamp: FORCE
+	$(call write_stamp,$(FLOW_SETTINGS) $(FLOW_ECO_HOLD_MARGIN),\
+	  $(FLOW_COMMON) $(addprefix $(FLOW_SCRIPTS)/,eco.tcl clock_reports.tcl) $(RCX_RULES))
+
 $(FLOW_BUILD)/fill.stamp: FORCE
 	$(call write_stamp,$(FLOW_SETTINGS),$(FLOW_COMMON) $(FLOW_SCRIPTS)/fill.tcl)
 
@@ -127,7 +134,7 @@ $(FLOW_BUILD)/picture.stamp: FORCE
 run_logged = /usr/bin/time -a -o $(2) -f "Stage run time %e s, peak memory %M kB" \
   $(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "Failed, see $(2)"; exit 1; }
 
-.PHONY: synth floorplan scan place picture cts global_route route fill gds final_picture FORCE
+.PHONY: synth floorplan scan place picture cts global_route route eco fill gds final_picture FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -138,6 +145,7 @@ picture: $(PLACE_PICTURE)
 cts: $(CTS_DB)
 global_route: $(GLOBAL_ROUTE_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 fill: $(FILL_DB)
 gds: $(FINAL_GDS)
 final_picture: $(FINAL_PICTURE)
@@ -182,8 +190,12 @@ $(ROUTE_DB): $(GLOBAL_ROUTE_DB) $(FLOW_BUILD)/route.stamp
 	@echo "Detailed route: $(FLOW_BUILD)/route.log"
 	@$(FLOW_ENV) $(call run_logged,$(PNR_RUN) $(FLOW_SCRIPTS)/route.tcl,$(FLOW_BUILD)/route.log)
 
+$(ECO_DB): $(ROUTE_DB) $(FLOW_BUILD)/eco.stamp
+	@echo "ECO: $(FLOW_BUILD)/eco.log"
+	@$(FLOW_ENV) $(call run_logged,$(PNR_RUN) $(FLOW_SCRIPTS)/eco.tcl,$(FLOW_BUILD)/eco.log)
+
 # The fill stage also writes the final DEF and netlist.
-$(FILL_DB): $(ROUTE_DB) $(FLOW_BUILD)/fill.stamp
+$(FILL_DB): $(ECO_DB) $(FLOW_BUILD)/fill.stamp
 	@echo "Fill: $(FLOW_BUILD)/fill.log"
 	@$(FLOW_ENV) $(call run_logged,$(PNR_RUN) $(FLOW_SCRIPTS)/fill.tcl,$(FLOW_BUILD)/fill.log)
 

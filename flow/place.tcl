@@ -10,6 +10,11 @@ global_placement -timing_driven -virtual_cts -density $::env(FLOW_PLACE_DENSITY)
 # SCAN CHAINS
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 
+# PORT BUFFERS
+# Every port meets one buffer next to its pin, so the block's pin loads and
+# drives do not depend on the logic behind them. Clock ports are left out.
+buffer_ports
+
 # ELECTRICAL REPAIR
 # This also gives scan_en its buffer tree.
 estimate_parasitics -placement
