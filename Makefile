@@ -6,6 +6,7 @@ include flow/flow.mk
 -include model/murphi/model.mk
 -include tools/equiv.mk
 -include tools/xcheck.mk
+-include tools/scan_shift.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/kirkwall.toml
@@ -22,6 +23,7 @@ help:
 	@echo "make place       synthesis, floorplan, scan swap and placement (build/flow)"
 	@echo "make early       sign-off early check on the placed DEF"
 	@echo "make model       the protocol models (outside CI)"
+	@echo "make scan-shift  shift a random stream through every chain of the final netlist"
 	@echo "make signoff     every level to GDS, then the whole sign-off run"
 
 # FUNCTION
@@ -48,7 +50,7 @@ flow-gate: $(PLACE_DB)
 	$(PYTHON) checks/flow_gate.py --metrics $(FLOW_BUILD)/place.metrics --pending signoff/pending
 
 flow-gate-routed: $(FINAL_GDS)
-	$(PYTHON) checks/flow_gate.py --routed --metrics $(FLOW_BUILD)/route.metrics --pending signoff/pending
+	$(PYTHON) checks/flow_gate.py --routed --metrics $(FLOW_BUILD)/fill.metrics --pending signoff/pending
 
 # The gate must fail on unlisted negative slack and unconstrained endpoints.
 flow-gate-selftest:
@@ -94,6 +96,8 @@ ci: | build
 	$(MAKE) floorplan-check
 	$(MAKE) xcheck
 	$(MAKE) gds
+	$(MAKE) scan-shift
+	$(MAKE) scan-shift-selftest
 	$(MAKE) flow-gate-routed
 	$(MAKE) slvt-share
 	$(MAKE) equiv EQUIV_STAGE=route
@@ -104,5 +108,5 @@ build:
 # SIGN-OFF
 signoff:
 	$(MAKE) gds
-	$(MAKE) xcheck clock-report lane-summary slvt-share
+	$(MAKE) xcheck clock-report lane-summary slvt-share scan-shift
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/kirkwall
