@@ -20,6 +20,11 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 
+# SETUP REPAIR
+# Long paths are repaired once the cells have places, so that the tree and
+# the repairs after it start from a placement that meets timing.
+repair_timing -setup
+
 # LEGALIZATION
 detailed_placement
 improve_placement
