@@ -19,7 +19,7 @@ PLATFORM_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 help:
 	@echo "make ci          what CI runs: function checks, the flow, the early check, the floorplan check, equivalence"
-	@echo "make function    sign-off lock, design and bench on the RTL"
+	@echo "make function    sign-off lock, design, bench, coverage and mutants on the RTL"
 	@echo "make place       synthesis, floorplan, scan swap and placement (build/flow)"
 	@echo "make early       sign-off early check on the placed DEF"
 	@echo "make model       the protocol models (outside CI)"
@@ -28,7 +28,7 @@ help:
 
 # FUNCTION
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # EARLY
 early: $(PLACE_DB)
@@ -68,9 +68,12 @@ slvt-share-selftest:
 	else echo "SLVT check fails on tests/cases/slvt_bad.def, as it must"; fi
 
 # CLOCK TREES AND LANE WINDOWS
-# Each runs at the slow and the fast corner on the routed layout.
+# Each runs at the slow and the fast corner on the routed layout. With
+# CHECK_SPEF set they read the sign-off run's extracted wires, else they
+# estimate the wires from placement.
+CHECK_SPEF ?=
 CHECK_ENV = CHECK_DEF=$(FLOW_BUILD)/final.def CHECK_LEFS="$(PLATFORM_LEFS)" CHECK_SDC=$(FLOW_SDC) \
-  CHECK_PLATFORM_DIR=$(PLATFORM_DIR)
+  CHECK_PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SPEF=$(CHECK_SPEF)
 CHECK_RUN = $(OPENROAD) -no_init -no_splash -threads 4 -exit
 
 clock-report: $(FINAL_GDS)
@@ -106,7 +109,14 @@ build:
 	mkdir -p build
 
 # SIGN-OFF
+# The clock and lane reports read the wires that the sign-off run extracted.
+# Every step runs, and the target fails if any of them failed.
+SIGNOFF_OUT = build/signoff/kirkwall
+
 signoff:
 	$(MAKE) gds
-	$(MAKE) xcheck clock-report lane-summary slvt-share scan-shift
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/kirkwall
+	status=0; \
+	$(MAKE) xcheck slvt-share scan-shift || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) clock-report lane-summary CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
+	exit $$status

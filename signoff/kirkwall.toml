@@ -2,10 +2,14 @@ include = "signoff/kirkwall.limits.toml"
 design = "design.json"
 patience = 3
 
+# The flow's build folder, so that a trial layout can be judged in place.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -95,6 +99,17 @@ name = ["u_tx_a.tx_*", "u_tx_b.tx_*"]
 reason = "the lane launch flops hang on the lane branch behind u_lane_clock_gate and are timed against their forwarded clock at the pins, not against the mean arrival of core_clk"
 
 # SCAN
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["fab_req_addr[0]", "fab_req_addr[1]", "fab_req_addr[2]", "fab_req_addr[3]", "fab_req_addr[4]", "fab_req_addr[5]", "fab_req_addr[37]", "fab_req_addr[38]", "fab_req_addr[39]", "fab_req_addr[40]", "fab_req_addr[41]", "fab_req_addr[42]", "fab_req_addr[43]", "fab_req_addr[44]", "fab_req_addr[45]", "fab_req_addr[46]", "fab_req_addr[47]"]
+reason = "the channel decodes address bits 36 to 6; bits 5 to 0 select a byte inside the 64-byte line and bits 47 to 37 lie above the channel's range, as the address map of the interface note states"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are 32-bit aligned, so reg_addr bits 1 and 0 are not decoded, and every writable field lies in bits 7 to 0, so reg_wdata bits 31 to 8 are ignored on writes, as the register map states"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -107,12 +122,6 @@ scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n", "rst_rx_a_n", "rst_rx_b_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized for assertion and release in its own clock by a reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_cfg_n", "rst_rx_a_n", "rst_rx_b_n"]
-modes = ["shift"]
-reason = "in shift mode the first stage of each reset_sync takes its scan input, so a reset pin reaches no register state while the chains shift"
 
 [[crossing]]
 scheme = "synchroniser"
