@@ -32,7 +32,10 @@ set_output_delay -clock tx_clk_b -clock_fall -min 90 [get_ports tx_b_*]
 # rising edge of the lane branch (through the launch flops and through the
 # forwarding cells), so that same falling edge is the reference for setup and
 # for hold. The default single-cycle check would compare the word with the
-# next falling edge, one period later, and pass any offset.
+# next falling edge, one period later, and pass any offset. The testbench's
+# TX lane check holds this pairing: it reads every word at the rising edge of
+# tx_clk_x half a cycle after the falling edge that launched it, and expects
+# it exactly 6 cycles after its grant.
 set_multicycle_path 0 -setup -to [get_ports {tx_a_* tx_b_*}]
 set_multicycle_path -1 -hold -to [get_ports {tx_a_* tx_b_*}]
 
