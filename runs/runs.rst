@@ -65,3 +65,25 @@ and macros. Commits are those of the RTL and flow that the run used.
      - 0 router, not run by sign-off
      - 15,182
      - *First routed layout and first sign-off run*
+   * - route-3
+     - e801f5a
+     - GDS, whole sign-off run signoff-2
+     - 76,146 synthesized, 97,351 routed
+     - +0.032
+     - 0.0
+     - +0.009
+     - 0
+     - 0 router, drc passed
+     - 15,883
+     - *Second sign-off run and the supply grid*
+   * - route-4
+     - bc12534
+     - GDS, sign-off power and IR
+     - 76,146 synthesized, 96,323 routed
+     - +0.025
+     - 0.0
+     - +0.006
+     - 0
+     - 0 router
+     - 15,744
+     - *Second sign-off run and the supply grid*
