@@ -320,11 +320,22 @@ module kirkwall_tb;
   int          offer_gap = 0;
   int          offer_delay = 0;
 
+  // Accesses that a check follows after they have left the bench's tables
+  bit    watch_ids [int];
+  access watched [$];
+
+  // Id that the next planned access will get once it is accepted
+  function automatic int next_plan_id();
+    return next_id + (offer_active ? 1 : 0) + plan.size();
+  endfunction
+
   function automatic void accept_offer();
     access a = new(next_id, offer.write, offer.address, 10'(offer_tag), offer.data);
     next_id++;
     a.accepted = cycle;
     accesses[a.id] = a;
+    if (watch_ids.exists(a.id))
+      watched.push_back(a);
     for (int r = 0; r < 2; r++)
       order_queue[key_of(offer.address, bit'(r))].push_back(a.id);
     if (offer.write) begin
@@ -1501,8 +1512,10 @@ module kirkwall_tb;
     wait_idle();
 
     // DR-5: a long same-bank interval must hold right after a core reset.
+    // T_RTW is the longest interval here, so it alone sets the quiet time.
     t = reset_timing();
     t.same_bank_rd = 120;
+    t.rtw = 200;
     set_timing(t);
     core_reset_fall(0.77);
     for (int i = 0; i < 8; i++)
@@ -1786,7 +1799,70 @@ module kirkwall_tb;
     if (waiting.write || waiting.command_cycle[0] > bound || waiting.command_cycle[1] > bound)
       fail("cmd_b_write", $sformatf("read accepted in cycle %0d granted in cycles %0d and %0d, after the yield bound %0d",
                                     waiting.accepted, waiting.command_cycle[0], waiting.command_cycle[1], bound));
+
+    t = reset_timing();
+    t.rtw = 12;
+    t.wtr = 12;
+    set_timing(t);
+    yield_in_full_queues(t);
     set_timing(reset_timing());
+  endtask
+
+  // Writes at every position of full queues. Both lanes are off while the
+  // queues fill, so arrival order alone sets the age order, and every write
+  // has aged when the lanes come back on in front of a read stream.
+  task automatic yield_in_full_queues(timing_t t);
+    logic [4:0] read_banks [$];
+    int         used [2] = '{0, 0};
+
+    for (int b = 0; b < 32; b++)
+      if (b != 27 && b != 31)
+        read_banks.push_back(5'(b));
+
+    for (int k = 0; k < 16; k++) begin
+      int last_fill;
+
+      write_ctrl(1, 0, 0);
+      wait_cycles(30);
+      for (int x = 0; x < 2; x++) begin
+        int first = 2 * k + x;
+        for (int n = 0; n < 32; n++) begin
+          logic [17:0] row = 18'(18'h2000 + 64 * k + n);
+          if (n == first || n == first + 1) begin
+            watch_ids[next_plan_id()] = 1;
+            plan_access(1, address_at(x, (n == first) ? 5'd31 : 5'd27, row, 7'(x)), random_line(), 0, 0);
+          end else begin
+            plan_read(address_at(x, read_banks[used[x] % 30], row, 7'(x)), 0);
+            used[x]++;
+          end
+        end
+      end
+      last_fill = next_plan_id() - 1;
+      for (int n = 0; n < 120; n++) begin
+        int x = n % 2;
+        plan_read(address_at(x, read_banks[used[x] % 30], 18'(18'h3000 + 128 * k + n), 7'(x)), 0);
+        used[x]++;
+      end
+
+      while (next_id <= last_fill) @(posedge core_clk);
+      wait_cycles(t.age_limit + 8);
+      write_ctrl(1, 1, 1);
+      wait_idle();
+
+      // The writes have aged, so only the parameter reload, one turnaround
+      // and the grants already under way stand before them.
+      foreach (watched[i]) begin
+        access a = watched[i];
+        int x = subchannel_of(a.address);
+        longint bound = lane_change_cycle[x] + 64 + t.age_limit + t.rtw + 20;
+        if (!a.commanded[0] || !a.commanded[1] || a.command_cycle[0] > bound || a.command_cycle[1] > bound)
+          fail($sformatf("cmd_%s_write", lane_name(x)),
+               $sformatf("write at queue position %0d of fill %0d granted in cycles %0d and %0d, after the yield bound %0d",
+                         a.id - (last_fill - 63) - 32 * x, k, a.command_cycle[0], a.command_cycle[1], bound));
+      end
+      watched.delete();
+      watch_ids.delete();
+    end
   endtask
 
   // REGISTERS
