@@ -112,11 +112,12 @@ build:
 # The clock and lane reports read the wires that the sign-off run extracted.
 # Every step runs, and the target fails if any of them failed.
 SIGNOFF_OUT = build/signoff/kirkwall
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) gds
 	status=0; \
 	$(MAKE) xcheck slvt-share scan-shift || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) clock-report lane-summary CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
 	exit $$status
