@@ -488,6 +488,12 @@ is in reset from the third edge, and the ports accept transfers again from
 the fourth edge after the pin rises. Every clock
 must run during a reset. Lengths are counted at the pin.
 
+At power-up the outputs are undefined until the reset has acted. The
+request, write-data and command ports hold their reset values from the
+third core_clk edge after rst_core_n falls, and the return port
+(fab_rdata_valid and the lines with it) from the fourth, because its
+register is cleared by the reset that the third edge asserts.
+
 .. list-table::
    :header-rows: 1
 

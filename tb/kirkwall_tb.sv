@@ -163,6 +163,18 @@ module kirkwall_tb;
     last_posedge_ns = $realtime;
   end
 
+  // POWER-ON WINDOW
+  // A netlist started from a random state drives random values on the core
+  // outputs until the core reset has acted, so no core output is judged
+  // before the third core_clk edge after the pin falls. The return port is
+  // a register cleared by the reset asserted on that edge, so it is judged
+  // from the fourth.
+  int core_reset_edges = 0;
+
+  always @(posedge core_clk)
+    if (rst_core_n === 1'b0 && core_reset_edges < 4)
+      core_reset_edges++;
+
   // PORT VIEWS BY LANE
   function automatic logic cmd_valid_of(int x);
     return x ? cmd_b_valid : cmd_a_valid;
@@ -463,6 +475,8 @@ module kirkwall_tb;
     else
       ready_now = chance(rdata_ready_percent);
     fab_rdata_ready = ready_now;
+    if (core_reset_edges < 4)
+      return;
 
     if (fab_rdata_valid !== 1'b0 && fab_rdata_valid !== 1'b1 && cycle > 4) begin
       fail("fab_rdata_valid", "unknown after reset");
@@ -491,7 +505,7 @@ module kirkwall_tb;
 
   // REQUEST-READY RULES
   function automatic void check_request_ready();
-    if (cycle <= 4)
+    if (core_reset_edges < 3)
       return;
     if (fab_req_ready !== 1'b0 && fab_req_ready !== 1'b1) begin
       fail("fab_req_ready", "unknown after reset");
@@ -661,6 +675,8 @@ module kirkwall_tb;
   endfunction
 
   function automatic void check_commands();
+    if (core_reset_edges < 3)
+      return;
     for (int x = 0; x < 2; x++) begin
       logic v = cmd_valid_of(x);
       if (cycle > 12 && v !== 1'b0 && v !== 1'b1)
