@@ -56,17 +56,17 @@ stage, and its result is entered once that run exists.
      - A core sized at 62% of the synthesized area lands near 70% once placed.
      - medium
      - The core is sized from the expected placed area and derived again after the first placement.
-     - floorplan check on the placed database; area column of the run table
+     - floorplan check on the placed database; area column of the run table (route-4: 60.8 % placed, 63.4 % routed)
    * - DR-9
      - An RX tree at the 380 ps bound fails the RX window on hold at the slow corner.
      - medium
      - Plan for 200 ps of insertion at the capture flops at the slow corner, FIFO write side inside the lane's skew.
-     - sign-off setup and hold on the RX ports at both corners after clock tree synthesis; lane summary
+     - sign-off setup and hold on the RX ports at both corners after clock tree synthesis; lane summary (route-3: RX insertion 188 to 218 ps at SS, worst RX margin 118.7 ps)
    * - DR-10
      - The SRAMs draw three to four times the planned current in the power run.
      - medium
      - 1.5 mW for each SRAM on top of Liberty in the IR analysis; every SRAM clock gated by its enable; grid over the return-buffer columns sized for about 6 mW an SRAM.
-     - sign-off power and IR on each rail after routing
+     - sign-off power and IR on each rail after routing (route-3: 2.49 % and 2.30 %, over the limit; route-4 with denser M5 and M7 straps: 1.65 % and 1.48 %)
    * - R2-1
      - A steady read stream reloads the read-to-write turnaround every cycle, so a queued write, and any read of its line behind it, waits forever.
      - high

@@ -19,9 +19,9 @@ is the setup check, the early side the hold check.
 Worst margins
 -------------
 
-Layout of run route-3 (commit e801f5a), wires extracted by the sign-off
-command in run signoff-2, timed by ``make lane-summary`` with that
-extraction. SS is 0.63 V and 100 C, FF is 0.77 V and 0 C.
+Layout of run route-4, rebuilt from a clean checkout of commit 491d13f by
+``make signoff`` (run signoff-3), with the wires that the sign-off command
+extracted in that run, timed by ``make lane-summary``. SS is 0.63 V and 100 C, FF is 0.77 V and 0 C.
 
 .. list-table::
    :header-rows: 1
@@ -35,35 +35,35 @@ extraction. SS is 0.63 V and 100 C, FF is 0.77 V and 0 C.
      - Worst pins (SS)
    * - A
      - TX
-     - 40.5
-     - 50.6
-     - 42.2
-     - 73.5
-     - tx_a_data[31], tx_a_data[77]
+     - 40.1
+     - 48.3
+     - 43.8
+     - 70.6
+     - tx_a_data[30], tx_a_valid
    * - A
      - RX
-     - 198.5
-     - 118.7
-     - 253.0
-     - 151.0
-     - captured_data[83], captured_data[235]
+     - 171.0
+     - 111.2
+     - 235.5
+     - 148.7
+     - captured_data[6], captured_data[148]
    * - B
      - TX
-     - 42.1
-     - 48.2
-     - 44.8
-     - 70.7
-     - tx_b_data[77], tx_b_data[307]
+     - 38.7
+     - 48.0
+     - 43.4
+     - 72.4
+     - tx_b_data[163], tx_b_data[45]
    * - B
      - RX
-     - 234.8
-     - 119.1
-     - 258.5
-     - 159.1
-     - captured_data[111], captured_data[204]
+     - 193.3
+     - 109.1
+     - 231.2
+     - 162.9
+     - captured_parity[0], captured_data[94]
 
 Every lane meets its window at both corners. The tightest figure is the
-late side of the TX lanes, about 40 ps at SS, which is set by the spread
+late side of the TX lanes, 38.7 to 40.1 ps at SS, which is set by the spread
 of the launch flops' clock-to-output and port buffers against the
 forwarding chain.
 
@@ -83,25 +83,28 @@ the RX trees at all of their registers, the FIFO write side included.
      - Insertion FF (ps)
      - Skew FF (ps)
    * - lane A branch of core_clk
-     - 226.1 to 237.8
-     - 11.7
-     - 154.5 to 164.8
-     - 10.2
+     - 231.8 to 236.5
+     - 4.7
+     - 150.7 to 156.8
+     - 6.1
    * - lane B branch of core_clk
-     - 220.0 to 224.0
-     - 4.0
-     - 145.1 to 149.4
-     - 4.3
+     - 228.1 to 231.7
+     - 3.6
+     - 147.9 to 152.6
+     - 4.7
    * - rx_clk_a
-     - 201.7 to 217.9
-     - 16.2
-     - 128.5 to 148.2
-     - 19.7
+     - 199.2 to 212.1
+     - 12.9
+     - 127.2 to 142.1
+     - 15.0
    * - rx_clk_b
-     - 188.4 to 199.0
-     - 10.6
-     - 113.7 to 130.6
-     - 16.8
+     - 184.9 to 198.8
+     - 14.0
+     - 105.2 to 127.9
+     - 22.7
 
 The limits are 60 ps of skew and 380 ps of insertion on every tree. The
+sign-off command's own timing in the same run agrees: output setup passes
+by 38.7 ps at SS (tx_b_data[163]), and output hold, worst over every
+output, by 51.3 ps at FF. The
 SRAMs have a typical view only, which does not enter these lane paths.

@@ -87,3 +87,14 @@ and macros. Commits are those of the RTL and flow that the run used.
      - 0 router
      - 15,744
      - *Second sign-off run and the supply grid*
+   * - signoff-3
+     - 491d13f
+     - GDS from a clean checkout, whole sign-off run
+     - 76,146 synthesized, 96,323 routed
+     - +0.037 (sign-off)
+     - 0.0
+     - +0.008 (sign-off)
+     - 0
+     - 0 router, drc passed
+     - 15,744
+     - *Sign-off from a clean checkout*
