@@ -103,7 +103,7 @@ ci: | build
 	$(MAKE) scan-shift-selftest
 	$(MAKE) flow-gate-routed
 	$(MAKE) slvt-share
-	$(MAKE) equiv EQUIV_STAGE=route
+	$(MAKE) equiv EQUIV_STAGE=fill
 
 build:
 	mkdir -p build
@@ -118,6 +118,7 @@ signoff:
 	$(MAKE) gds
 	status=0; \
 	$(MAKE) xcheck slvt-share scan-shift || status=1; \
+	$(MAKE) equiv EQUIV_STAGE=fill || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) clock-report lane-summary CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
 	exit $$status
