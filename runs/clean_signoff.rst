@@ -68,3 +68,32 @@ Mutant survivors
   reserves refill within two cycles, long before the quiet time ends, so
   which scheduler holds which line never shows at a port. No test is known
   that can see it.
+
+Signed-off run
+--------------
+
+``make signoff`` then ran on commit 023f7f4 in the working tree, with the
+fixed bench and the same layout (run signoff-4, 88 minutes). The flow was
+up to date, so the layout is that of route-4 and signoff-3. The record
+check compared the run's figures with runs/signoff.csv of signoff-3.
+
+::
+
+    XCHECK PASS: no control output is unknown after the resets
+    SLVT PASS: 6.6% of the cells are SLVT, at most 25%
+    SCAN PASS 24 chains, 24083 flops, 1118 shift cycles
+    PASS  lock         2 of 2 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       19 of 19 items passed
+    figures: setup_slack_ns=0.037328 hold_slack_ns=0.008161 power_mw=113.39 cell_area_um2=15744
+    SIGNOFF PASS kirkwall: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    CLOCK PASS: every group within 60.0 ps of skew and 380.0 ps of insertion
+    LANE PASS: every lane meets its window
+
+The clock and lane figures equal those of signoff-3. The equivalence proof
+of the final netlist after the ECO and fill (fill.odb) passed on the same
+build, outside that run; make signoff runs it from commit c74e672 on.

@@ -98,3 +98,14 @@ and macros. Commits are those of the RTL and flow that the run used.
      - 0 router, drc passed
      - 15,744
      - *Sign-off from a clean checkout*
+   * - signoff-4
+     - 023f7f4
+     - whole sign-off run, SIGNOFF PASS
+     - 76,146 synthesized, 96,323 routed
+     - +0.037 (sign-off)
+     - 0.0
+     - +0.008 (sign-off)
+     - 0
+     - 0 router, drc passed
+     - 15,744
+     - *Sign-off from a clean checkout*
