@@ -15,7 +15,7 @@ PYTHON ?= python3
 PLATFORM_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 .PHONY: help ci selftests function early floorplan-check floorplan-check-selftest flow-gate flow-gate-selftest \
-  slvt-share slvt-share-selftest clock-report lane-summary signoff
+  slvt-share slvt-share-selftest clock-report lane-summary path-classes signoff
 
 help:
 	@echo "make ci          what CI runs: function checks, the flow, the early check, the floorplan check, equivalence"
@@ -35,8 +35,10 @@ early: $(PLACE_DB)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/place.def --out build/signoff/early
 
 # FLOORPLAN AND SCAN TARGETS
-floorplan-check: $(PLACE_DB)
-	$(PYTHON) checks/floorplan_check.py --def $(FLOW_BUILD)/place.def --lef $(PLATFORM_LEFS) \
+# Utilization is the area of the logic cells and macros over the core, on the
+# routed layout, so that taps, fill and decap count as free area.
+floorplan-check: $(FINAL_GDS)
+	$(PYTHON) checks/floorplan_check.py --def $(FLOW_BUILD)/final.def --lef $(PLATFORM_LEFS) --chains \
 	  --settings $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/place.tcl --pending signoff/pending
 
 # The check must fail on a floorplan that breaks the targets.
@@ -84,6 +86,14 @@ lane-summary: $(FINAL_GDS)
 	$(CHECK_ENV) CHECK_CORNER=slow CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" $(CHECK_RUN) checks/lane_summary.tcl
 	$(CHECK_ENV) CHECK_CORNER=fast CHECK_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" $(CHECK_RUN) checks/lane_summary.tcl
 
+# WORST PATHS BY CLASS
+# Setup at the slow corner and hold at the fast one. The fast corner reads
+# FF.spef from the folder of CHECK_SPEF, so each corner has its own extraction.
+path-classes: $(FINAL_GDS)
+	$(CHECK_ENV) CHECK_CORNER=slow CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" $(CHECK_RUN) checks/path_classes.tcl
+	$(CHECK_ENV) CHECK_SPEF=$(if $(CHECK_SPEF),$(dir $(CHECK_SPEF))FF.spef) CHECK_CORNER=fast \
+	  CHECK_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" $(CHECK_RUN) checks/path_classes.tcl
+
 # CI
 selftests: | build
 	$(MAKE) floorplan-check-selftest
@@ -96,9 +106,9 @@ ci: | build
 	$(MAKE) selftests
 	$(MAKE) place
 	$(MAKE) early
-	$(MAKE) floorplan-check
 	$(MAKE) xcheck
 	$(MAKE) gds
+	$(MAKE) floorplan-check
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-selftest
 	$(MAKE) flow-gate-routed

@@ -143,7 +143,7 @@ def main():
             unknown.add(master)
             continue
         w, h = sizes[master]
-        if re.search(r"FILL|DECAP", master, re.I):
+        if re.search(r"FILL|DECAP|TAPCELL", master, re.I):
             continue
         cell_area += w * h
         if master == MACRO_MASTER:

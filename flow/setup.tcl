@@ -169,7 +169,6 @@ proc write_metrics {stage {routing {}}} {
   set counts [dict create instances 0 std_cells 0 flops 0 buffers 0 inverters 0 clock_gates 0 \
     macros 0 taps 0 fillers 0 slvt_cells 0]
   set cell_area 0.0
-  set tap_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
     dict incr counts instances
@@ -191,7 +190,6 @@ proc write_metrics {stage {routing {}}} {
     }
     if {[string match TAPCELL* $name]} {
       dict incr counts taps
-      set tap_area [expr {$tap_area + $area}]
       continue
     }
     if {[string match FILLER* $name] || [string match DECAP* $name]} {
@@ -214,7 +212,10 @@ proc write_metrics {stage {routing {}}} {
   dict set metrics unplaced_instances $unplaced
   dict set metrics cell_area_um2 [format %.1f $cell_area]
   set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
-  dict set metrics utilization_pct [format %.2f [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+
+  # Utilization counts logic cells and macros, as the target does, so taps,
+  # fill and decap are free area.
+  dict set metrics utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
   dict set metrics slvt_pct [format %.2f [expr {100.0 * [dict get $counts slvt_cells] / max(1, [dict get $counts std_cells])}]]
   dict for {kind count} $counts {
     dict set metrics ${kind}_count $count

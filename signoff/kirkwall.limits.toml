@@ -89,3 +89,10 @@ max = 6
 [[goal]]
 figure = "bench_read_latency_max_cycles"  # FIGURE read_latency_max_cycles, second sector at RX pins to west port
 max = 9
+
+# OUTLINE, FROM THE FROZEN RTL
+# 20,426 um2 of routed cells and macros at 62 % utilization (60 to 64 %) in a 1.4:1 core with a 2.16 um ring
+[[goal]]
+figure = "die_area_um2"
+min = 33500
+max = 35700
