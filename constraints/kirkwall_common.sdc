@@ -46,27 +46,28 @@ set_input_delay {*}$core_outside -min 0 [get_ports cmd_slot_phase]
 # bounded to one core_clk period of data delay. This keeps the bits of a Gray
 # pointer within one cycle of each other and lets held data settle before its
 # qualifier is seen. Hold is not checked, because the clocks have no fixed
-# phase.
+# phase. The bounds start at the other clock's registers, so scan_en, which
+# reaches the same cells, keeps its own budget in the shift mode.
 
 # Lane A into core_clk
 set lane_a_into_core [get_cells {u_fifo_a*u_write_sync*first* u_fifo_a*u_lane_reset_sync*first* u_fifo_a*fifo_word*}]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks rx_clk_a] -to $lane_a_into_core
-set_false_path -hold -from [get_clocks rx_clk_a] -to $lane_a_into_core
+set_max_delay 909 -ignore_clock_latency -from [all_registers -clock rx_clk_a] -to $lane_a_into_core
+set_false_path -hold -from [all_registers -clock rx_clk_a] -to $lane_a_into_core
 
 # Lane B into core_clk
 set lane_b_into_core [get_cells {u_fifo_b*u_write_sync*first* u_fifo_b*u_lane_reset_sync*first* u_fifo_b*fifo_word*}]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks rx_clk_b] -to $lane_b_into_core
-set_false_path -hold -from [get_clocks rx_clk_b] -to $lane_b_into_core
+set_max_delay 909 -ignore_clock_latency -from [all_registers -clock rx_clk_b] -to $lane_b_into_core
+set_false_path -hold -from [all_registers -clock rx_clk_b] -to $lane_b_into_core
 
 # core_clk into lane A
 set core_into_lane_a [get_cells {u_fifo_a*u_read_sync*first* u_fifo_a*u_clear_sync*first*}]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to $core_into_lane_a
-set_false_path -hold -from [get_clocks core_clk] -to $core_into_lane_a
+set_max_delay 909 -ignore_clock_latency -from [all_registers -clock core_clk] -to $core_into_lane_a
+set_false_path -hold -from [all_registers -clock core_clk] -to $core_into_lane_a
 
 # core_clk into lane B
 set core_into_lane_b [get_cells {u_fifo_b*u_read_sync*first* u_fifo_b*u_clear_sync*first*}]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to $core_into_lane_b
-set_false_path -hold -from [get_clocks core_clk] -to $core_into_lane_b
+set_max_delay 909 -ignore_clock_latency -from [all_registers -clock core_clk] -to $core_into_lane_b
+set_false_path -hold -from [all_registers -clock core_clk] -to $core_into_lane_b
 
 # cfg_clk into core_clk
 # The parameter snapshot and the counter select are held while their request
@@ -75,8 +76,8 @@ set cfg_into_core [get_cells {
   u_register_file*u_params_request_sync*first* u_register_file*u_params_level_sync*first*
   u_register_file*u_count_request_sync*first* u_register_file*u_lane_a_on_sync*first*
   u_register_file*u_lane_b_on_sync*first* u_register_file*params_copy* u_register_file*count_value*}]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks cfg_clk] -to $cfg_into_core
-set_false_path -hold -from [get_clocks cfg_clk] -to $cfg_into_core
+set_max_delay 909 -ignore_clock_latency -from [all_registers -clock cfg_clk] -to $cfg_into_core
+set_false_path -hold -from [all_registers -clock cfg_clk] -to $cfg_into_core
 
 # core_clk into cfg_clk
 # The counter value is held until the request falls, and reg_rdata takes it
@@ -86,8 +87,8 @@ set core_into_cfg [get_cells {
   u_register_file*u_core_reset_sync*first* u_register_file*u_loaded_sync*first*
   u_register_file*u_lane_a_reset_sync*first* u_register_file*u_lane_b_reset_sync*first*
   u_register_file*reg_rdata*}]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to $core_into_cfg
-set_false_path -hold -from [get_clocks core_clk] -to $core_into_cfg
+set_max_delay 909 -ignore_clock_latency -from [all_registers -clock core_clk] -to $core_into_cfg
+set_false_path -hold -from [all_registers -clock core_clk] -to $core_into_cfg
 
 # RESETS
 # The reset pins are asynchronous. Each reaches only the first stage of the

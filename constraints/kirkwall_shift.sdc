@@ -6,9 +6,9 @@ create_clock -name rx_clk_b -period 10000 [get_ports rx_clk_b]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 
 # MODE
-# Scan shift is on, so the scan flops take their scan inputs and the clock
-# gates pass the clock.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free here, so both of its values are timed at the shift
+# clock. Its tree to every scan flop and to the clock gates' test enables is
+# timed below as an input against each chain clock.
 
 # SHARED BY BOTH MODES
 source constraints/kirkwall_common.sdc
@@ -29,8 +29,15 @@ set_output_delay {*}$core_outside -min 0 [get_ports {tx_a_* tx_b_*}]
 
 # SCAN
 # The tester drives and samples each chain on the clock of its own domain,
-# with half of the shift cycle on each side of the block.
+# with half of the shift cycle on each side of the block. scan_en reaches
+# the flops of every domain, so it takes the same budget against each chain
+# clock.
 source constraints/scan_chains.tcl
+dict for {clock range} $scan_chain_clocks {
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max 5000 -add_delay [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
+}
 dict for {clock range} $scan_chain_clocks {
   set outside [at_mean_arrival $clock]
   for {set chain [lindex $range 0]} {$chain <= [lindex $range 1]} {incr chain} {

@@ -13,6 +13,9 @@ DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 RTL_INCLUDE_DIRS ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc", [])))' $(DESIGN_JSON) 2>/dev/null)
 FLOW_SDC ?= constraints/kirkwall_func.sdc
+# The layout stages add the shift mode's hold budget of scan_en to it.
+FLOW_LAYOUT_SDC ?= constraints/kirkwall_layout.sdc
+FLOW_SDC_FILES = $(FLOW_SDC) constraints/kirkwall_common.sdc constraints/scan_chains.tcl $(SDC_HELPER_DIR)/sdc.tcl
 # The constraints source the port-budget helpers of the sign-off installation.
 SDC_HELPER_DIR ?= /opt/signoff
 
@@ -68,10 +71,12 @@ ROUTE_DB = $(FLOW_BUILD)/route.odb
 FILL_DB = $(FLOW_BUILD)/fill.odb
 FINAL_GDS = $(FLOW_BUILD)/final.gds
 FINAL_PICTURE = $(FLOW_BUILD)/final.png
+UNIT_PICTURE = $(FLOW_BUILD)/units.png
+CONGESTION_PICTURE = $(FLOW_BUILD)/congestion.png
 ECO_DB = $(FLOW_BUILD)/eco.odb
 
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_THREADS=$(TOOL_THREADS) \
-  FLOW_TOP=$(DESIGN_TOP) FLOW_SDC=$(FLOW_SDC) FLOW_NETLIST=$(SYNTH_NETLIST) \
+  FLOW_TOP=$(DESIGN_TOP) FLOW_SDC=$(FLOW_LAYOUT_SDC) FLOW_NETLIST=$(SYNTH_NETLIST) \
   FLOW_TECH_LEF="$(TECH_LEF)" FLOW_CELL_LEFS="$(CELL_LEFS)" FLOW_MACRO_LEFS="$(MACRO_LEFS)" \
   FLOW_SLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)" FLOW_MACRO_LIBS="$(MACRO_LIBS)" \
   FLOW_DONT_USE="$(DONT_USE_CELLS)" FLOW_TOOL_HOOKS=$(PNR_HOOKS) \
@@ -89,12 +94,12 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "Inputs changed: $@"; fi
 endef
 
-FLOW_COMMON = $(FLOW_SCRIPTS)/setup.tcl $(TOOLS_DIR)/tools.mk $(PNR_HOOKS) $(FLOW_SDC) $(SDC_HELPER_DIR)/sdc.tcl
+FLOW_COMMON = $(FLOW_SCRIPTS)/setup.tcl $(TOOLS_DIR)/tools.mk $(PNR_HOOKS) $(FLOW_LAYOUT_SDC) $(FLOW_SDC_FILES)
 FLOW_SETTINGS = $(PNR_VERSION) $(PLATFORM_DIR) $(FLOW_VTS) $(DONT_USE_CELLS) $(TOOL_THREADS)
 
 $(FLOW_BUILD)/synth.stamp: FORCE
 	$(call write_stamp,$(SYNTH_VERSION) $(DESIGN_TOP) $(DONT_USE_CELLS) $(FLOW_VTS),\
-	  $(RTL_FILES) $(SYNTH_TOOL_SCRIPT) $(TOOLS_DIR)/tools.mk $(FLOW_SDC) $(SDC_HELPER_DIR)/sdc.tcl $(SLOW_LIBS) $(MACRO_LIBS))
+	  $(RTL_FILES) $(SYNTH_TOOL_SCRIPT) $(TOOLS_DIR)/tools.mk $(FLOW_SDC_FILES) $(SLOW_LIBS) $(MACRO_LIBS))
 
 $(FLOW_BUILD)/floorplan.stamp: FORCE
 	$(call write_stamp,$(FLOW_SETTINGS) $(FLOW_CORE_SIZE),\

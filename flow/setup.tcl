@@ -31,11 +31,6 @@ if {[string match *.odb $flow_input]} {
 proc read_constraints {} {
   tee -variable messages [list read_sdc $::env(FLOW_SDC)]
   set ::unmatched_constraints [regexp -all -line {^\[WARNING STA-\d+\] .* not found\.$} $messages]
-
-  # The functional constraints hold scan_en at 0, which hides the shift
-  # paths. It is left free in the flow, so that hold repair covers the chains
-  # and repair_design buffers the enable.
-  unset_case_analysis [get_ports scan_en]
 }
 read_constraints
 set_dont_use $::env(FLOW_DONT_USE)
