@@ -7,6 +7,7 @@ include flow/flow.mk
 -include tools/equiv.mk
 -include tools/xcheck.mk
 -include tools/scan_shift.mk
+-include tools/bench_sim.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/kirkwall.toml
@@ -103,6 +104,7 @@ selftests: | build
 
 ci: | build
 	$(MAKE) function
+	$(MAKE) bench-sim
 	$(MAKE) selftests
 	$(MAKE) place
 	$(MAKE) early
@@ -127,7 +129,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) gds
 	status=0; \
-	$(MAKE) xcheck slvt-share scan-shift || status=1; \
+	$(MAKE) xcheck slvt-share scan-shift bench-sim-netlist || status=1; \
 	$(MAKE) equiv EQUIV_STAGE=fill || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) clock-report lane-summary CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \

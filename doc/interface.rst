@@ -494,6 +494,16 @@ third core_clk edge after rst_core_n falls, and the return port
 (fab_rdata_valid and the lines with it) from the fourth, because its
 register is cleared by the reset that the third edge asserts.
 
+The TX lanes (tx_x_valid and tx_clk_x) are defined from the eleventh
+core_clk edge after rst_core_n falls, and no earlier than the fourth
+core_clk edge after the fourth cfg_clk edge with rst_cfg_n low. Their
+launch flops are clocked through the lane clock gate, whose enable is the
+lane bit of CTRL. The cfg reset sets that bit on its fourth cfg_clk edge,
+and the bit then takes two core_clk edges to cross and one more to pass
+the gate, with one edge allowed for the synchronizer. Until then the lane
+clock may be stopped, so the PHY must ignore the TX lanes while the block
+is held in reset at power-up.
+
 .. list-table::
    :header-rows: 1
 

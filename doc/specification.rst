@@ -219,27 +219,8 @@ Read path
 
 A line reaches the west port at most 9 cycles after its second sector is at
 the rx pins, when the west port is free. No transport stage may be added
-between the lanes and the return buffer.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cycles
-     - Stage
-   * - 1
-     - capture flops on rx_clk_x, parity check
-   * - 1
-     - FIFO write on rx_clk_x, Gray write pointer
-   * - 2 or 3
-     - two synchronizer stages in core_clk, plus up to one cycle of phase
-   * - 1
-     - FIFO read and return-order queue pop
-   * - 0 or 1
-     - bank-phase holding register
-   * - 1
-     - second sector written to its bank, first sector read from the other bank
-   * - 1
-     - egress register, fab_rdata_valid high
+between the lanes and the return buffer. The stages and the worst case of 8
+cycles are derived under *Read latency* below.
 
 In cycle m lane A may write only the return-buffer bank of pseudo-rank
 m mod 2 and lane B only the other one. A sector that arrives in the wrong
@@ -283,6 +264,80 @@ during the flush has been marked lost. The scheduler grants no read on the
 subchannel while the lane is in reset, nor for the quiet time after it.
 This keeps the FIFO from delivering an old word between the two
 synchronizers.
+
+Read latency
+~~~~~~~~~~~~
+
+We count the read latency from the rx_clk_x rising edge that captures the
+line's second sector at the rx pins to the core_clk rising edge at which the
+fabric takes the line, which is the first edge with fab_rdata_valid high.
+The first cycle is the lane's own: on its next rising edge the word is
+written into the crossing FIFO and the Gray write pointer moves. From there
+every core_clk rising edge after that FIFO write counts, up to and including
+the one at which the fabric takes the line. A core_clk edge at the same
+instant as the FIFO write does not count, because the first synchronizer
+stage then takes the old pointer. In silicon that edge may resolve either
+way, and we count the later outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Clock
+     - Cycles
+   * - capture flops and parity check to the FIFO entry and Gray write pointer
+     - rx_clk_x
+     - 1
+   * - first synchronizer stage, on the first core_clk edge after the FIFO write
+     - core_clk
+     - 1
+   * - second synchronizer stage
+     - core_clk
+     - 1
+   * - FIFO output register (fifo_valid), return-order queue head matched
+     - core_clk
+     - 1
+   * - bank-phase holding register
+     - core_clk
+     - 0 or 1
+   * - second sector written to its bank, first sector read from the other
+       bank, second sector forwarded past the SRAM
+     - core_clk
+     - 1
+   * - egress register, fab_rdata_valid high
+     - core_clk
+     - 1
+   * - fabric takes the line
+     - core_clk
+     - 1
+   * - total
+     -
+     - 7 or 8
+
+The rx_clk_x phase does not change the count, because it only moves the
+first synchronizer edge within the core cycle after the FIFO write. The
+phase and READ_LATENCY decide in which core cycle the second sector is
+popped, and so whether it waits in the holding register. It waits one cycle
+when it is popped in the other pseudo-rank's bank phase. When the line's
+first sector waits there instead, the second is held back by that cycle and
+then arrives in its own phase. The second sector is therefore delayed by one
+cycle at most, and the worst case over every phase is 8 cycles, one cycle
+inside the requirement.
+
+In time, the line is taken one rx_clk_x period, the wait from the FIFO
+write to the first synchronizer edge (more than zero and at most one core
+period) and 5 or 6 core periods after the capture edge. With rx_clk_x at
+the core frequency the count is this time rounded up to whole core periods.
+When rx_clk_x runs slower, its cycle is longer than a core cycle, and the
+time can exceed the count by the difference of the two periods, which is
+2.8 ps for the 0.31% slower lane of the latency run.
+
+The testbench measures this count on every line that meets no other
+traffic: fab_rdata_ready is high when the line first shows, and from 16
+cycles before its first sector is captured until it is taken no other word
+is captured on either lane and no other line leaves the west port. Every
+such line above 8 cycles fails, and the latency run reports the largest
+count as ``FIGURE read_latency_max_cycles``.
 
 Clocks
 ------

@@ -263,6 +263,7 @@ package kirkwall_model;
     sector_t     sector[2];
     bit          sent[2];
     real         capture_time[2];
+    real         write_time[2];
     bit          error_must;
     bit          error_may;
     bit          discarded;
@@ -278,6 +279,7 @@ package kirkwall_model;
         commanded[r] = 0;
         sent[r] = 0;
         capture_time[r] = 0.0;
+        write_time[r] = 0.0;
       end
       error_must = 0;
       error_may = 0;

@@ -157,10 +157,12 @@ module kirkwall_tb;
   // CYCLE COUNT
   longint cycle = 0;
   real    last_posedge_ns = 0.0;
+  real    core_edge_ns [64];  // time of edge n at n mod 64
 
   always @(posedge core_clk) begin
     cycle = cycle + 1;
     last_posedge_ns = $realtime;
+    core_edge_ns[cycle % 64] = $realtime;
   end
 
   // POWER-ON WINDOW
@@ -174,6 +176,21 @@ module kirkwall_tb;
   always @(posedge core_clk)
     if (rst_core_n === 1'b0 && core_reset_edges < 4)
       core_reset_edges++;
+
+  // The TX launch strip is clocked through the lane clock gate, whose enable
+  // is the lane bit of CTRL in the cfg domain. The lanes are judged from the
+  // fourth core_clk edge after the fourth cfg_clk edge of the cfg reset,
+  // once that bit has been set, synchronized and passed by the gate.
+  int cfg_reset_edges = 0;
+  int lane_gate_edges = 0;
+
+  always @(posedge cfg_clk)
+    if (rst_cfg_n === 1'b0 && cfg_reset_edges < 4)
+      cfg_reset_edges++;
+
+  always @(posedge core_clk)
+    if (cfg_reset_edges >= 4 && lane_gate_edges < 4)
+      lane_gate_edges++;
 
   // PORT VIEWS BY LANE
   function automatic logic cmd_valid_of(int x);
@@ -310,13 +327,20 @@ module kirkwall_tb;
     plan_access(1, address, random_line(), gap, data_delay);
   endfunction
 
+  // Draws go one to a statement, because the order in which a simulator
+  // evaluates the arguments of one call is free.
   function automatic logic [47:0] address_at(bit subchannel, logic [4:0] bank, logic [17:0] row, logic [6:0] column);
-    return make_address(subchannel, bank, row, column, random32(), random32());
+    logic [10:0] alias_bits = 11'(random32());
+    logic [5:0]  offset = 6'(random32());
+    return make_address(subchannel, bank, row, column, alias_bits, offset);
   endfunction
 
   function automatic logic [47:0] random_address(int subchannel = -1);
     bit s = (subchannel < 0) ? bit'(random32()) : bit'(subchannel);
-    return address_at(s, random32(), random32(), random32());
+    logic [4:0]  bank = 5'(random32());
+    logic [17:0] row = 18'(random32());
+    logic [6:0]  column = 7'(random32());
+    return address_at(s, bank, row, column);
   endfunction
 
   // Line i of a stream that walks subchannel, bank group, then bank.
@@ -362,7 +386,8 @@ module kirkwall_tb;
   endfunction
 
   function automatic void drive_fabric_requests();
-    bit data_ready;
+    bit    data_ready;
+    line_t noise_line;
     if (!offer_active && plan.size() > 0 && hold_requests == 0) begin
       if (offer_gap > 0) begin
         offer_gap--;
@@ -385,16 +410,21 @@ module kirkwall_tb;
     end else begin
       fab_req_valid = 1'b0;
       fab_req_write = random32();
-      fab_req_addr = {random32(), random32()};
+      fab_req_addr[47:32] = 16'(random32());
+      fab_req_addr[31:0] = random32();
       fab_req_tag = random32();
     end
 
+    // The noise line is drawn in every cycle, used or not. Verilator
+    // evaluates both arms of a conditional wider than 64 bits, so a draw in
+    // one arm would shift the bench's random stream in one simulator only.
+    noise_line = random_line();
     if (offer_active && offer.write) begin
       fab_wdata_valid = data_ready;
-      fab_wdata = data_ready ? offer.data : random_line();
+      fab_wdata = data_ready ? offer.data : noise_line;
     end else begin
       fab_wdata_valid = (wdata_noise > 0) && chance(wdata_noise);
-      fab_wdata = random_line();
+      fab_wdata = noise_line;
     end
 
     if (offer_active && (fab_req_ready === 1'b1) && (!offer.write || data_ready))
@@ -411,12 +441,42 @@ module kirkwall_tb;
   logic         last_rdata_error = 1'b0;
   real          line_first_edge_ns = 0.0;
   bit           line_uncontended = 0;
+  real          last_take_ns = -1.0e9;
+  real          word_capture_ns [$];
+  localparam int READ_LATENCY_BOUND = 8;  // worst case over every rx_clk phase
 
   function automatic string history(access a);
     return $sformatf("accepted %0d, commands %0d/%0d in cycles %0d %0d, captured %0d/%0d at %0.3f %0.3f ns, lane reset at %0.3f ns, core reset in cycle %0d",
                      a.accepted, a.commanded[0], a.commanded[1], a.command_cycle[0], a.command_cycle[1],
                      a.sent[0], a.sent[1], a.capture_time[0], a.capture_time[1],
                      lane_fall_ns[subchannel_of(a.address)], core_fall_cycle);
+  endfunction
+
+  // READ LATENCY
+  // The count starts at the rx_clk edge that captures the second sector.
+  // The lane's next edge writes it into the FIFO, and from there every
+  // core_clk edge counts, up to the one at which the fabric takes the line.
+  // An edge at the instant of the FIFO write does not count, because the
+  // synchronizer then samples the old pointer.
+  function automatic int read_latency(access a);
+    real written = (a.write_time[0] > a.write_time[1]) ? a.write_time[0] : a.write_time[1];
+    int  latency = 2;
+    for (longint n = cycle; n > cycle - 64 && n > 0 && core_edge_ns[n % 64] > written; n--)
+      latency++;
+    return latency;
+  endfunction
+
+  // A line is measured only when no other word was on either lane and no
+  // other line left the west port from 16 cycles before its first sector
+  // until it was taken.
+  function automatic bit path_was_free(access a);
+    real first = (a.capture_time[0] < a.capture_time[1]) ? a.capture_time[0] : a.capture_time[1];
+    real from_ns = first - 16.0 * period_ns;
+    int  words = 0;
+    foreach (word_capture_ns[i])
+      if (word_capture_ns[i] >= from_ns)
+        words++;
+    return (words == 2) && (last_take_ns < from_ns);
   endfunction
 
   function automatic void receive_line();
@@ -456,14 +516,17 @@ module kirkwall_tb;
       end else if (fab_rdata !== a.expected_line()) begin
         fail("fab_rdata", $sformatf("tag %0d address %h expected %h actual %h", tag, a.address,
                                     a.expected_line(), fab_rdata));
-      end else if (line_uncontended) begin
-        real captured = (a.capture_time[0] > a.capture_time[1]) ? a.capture_time[0] : a.capture_time[1];
-        int latency = int'($ceil((line_first_edge_ns - captured) / period_ns - 0.001));
+      end else if (line_uncontended && path_was_free(a)) begin
+        int latency = read_latency(a);
+        if (latency > READ_LATENCY_BOUND)
+          fail("fab_rdata_valid", $sformatf("tag %0d address %h read latency %0d cycles, bound %0d; %s",
+                                            tag, a.address, latency, READ_LATENCY_BOUND, history(a)));
         if (latency > read_latency_max)
           read_latency_max = latency;
         read_latency_count++;
       end
     end
+    last_take_ns = last_posedge_ns + period_ns;
   endfunction
 
   function automatic void check_read_data();
@@ -668,6 +731,10 @@ module kirkwall_tb;
       end
       if (r.bad_parity || r.bad_rank)
         a.error_must = 1;
+      // A read granted in the cycle before a lane reset pin falls shows on
+      // the command port after it, and the reset can still cut it off.
+      if (lane_classify_pending[x])
+        a.error_may = 1;
       dram_queue[x].push_back(r);
       read_commands[x]++;
       last_read_command[x] = k;
@@ -697,7 +764,7 @@ module kirkwall_tb;
     logic [7:0] parity = x ? tx_b_parity : tx_a_parity;
     string port = $sformatf("tx_%s", lane_name(x));
     tx_edges[x]++;
-    if (k < 16)
+    if (k < 16 || lane_gate_edges < 4)
       return;
     if (tx_expect[x].exists(k)) begin
       tx_word_t w = tx_expect[x][k];
@@ -782,8 +849,35 @@ module kirkwall_tb;
     return !(offer_active && !offer.write && subchannel_of(offer.address) == x);
   endfunction
 
+  // FIFO WRITE EDGES
+  // A word is captured on the rising edge after the falling edge that drives
+  // it, and written into the crossing FIFO on the rising edge after that.
+  int pins_id [2] = '{-1, -1};
+  bit pins_rank [2];
+  int captured_id [2] = '{-1, -1};
+  bit captured_rank [2];
+
+  function automatic void note_word(int x, real capture_ns, int id, bit rank);
+    while (word_capture_ns.size() > 0 && word_capture_ns[0] < capture_ns - 64.0 * period_ns)
+      void'(word_capture_ns.pop_front());
+    word_capture_ns.push_back(capture_ns);
+    pins_id[x] = id;
+    pins_rank[x] = rank;
+  endfunction
+
+  task automatic rx_rise(int x);
+    if (captured_id[x] >= 0 && accesses.exists(captured_id[x]))
+      accesses[captured_id[x]].write_time[captured_rank[x]] = $realtime;
+    captured_id[x] = pins_id[x];
+    captured_rank[x] = pins_rank[x];
+  endtask
+
+  always @(posedge rx_clk_a) rx_rise(0);
+  always @(posedge rx_clk_b) rx_rise(1);
+
   task automatic rx_edge(int x);
     real capture_ns = $realtime + rx_period_ns[x] / 2.0;
+    pins_id[x] = -1;
     if (dram_queue[x].size() > 0 && dram_queue[x][0].target_ns <= capture_ns + 0.01 && !dram_queue[x][0].held) begin
       return_t r = dram_queue[x].pop_front();
       beats_t word = beats_of(r.sector);
@@ -794,6 +888,7 @@ module kirkwall_tb;
         word[flip] = !word[flip];
       drive_rx(x, 1'b1, r.bad_rank ? !r.rank : r.rank, word, parity);
       words_sent[x]++;
+      note_word(x, capture_ns, live ? r.id : -1, r.rank);
       if (live) begin
         accesses[r.id].sent[r.rank] = 1;
         accesses[r.id].capture_time[r.rank] = capture_ns;
@@ -814,8 +909,12 @@ module kirkwall_tb;
       drop_low[x]++;
       drop_high[x]++;
       words_sent[x]++;
+      note_word(x, capture_ns, -1, 0);
     end else begin
-      drive_rx(x, 1'b0, random32(), random_word(), random32());
+      logic       rank = 1'(random32());
+      beats_t     word = random_word();
+      logic [7:0] parity = 8'(random32());
+      drive_rx(x, 1'b0, rank, word, parity);
     end
   endtask
 
@@ -1468,8 +1567,10 @@ module kirkwall_tb;
     wait_idle();
     read_latency_max = 0;
     read_latency_count = 0;
-    for (int i = 0; i < 36; i++)
-      plan_read((i < 12) ? written[i] : random_address(i % 2), 55 + random_below(17));
+    for (int i = 0; i < 36; i++) begin
+      logic [47:0] address = (i < 12) ? written[i] : random_address(i % 2);
+      plan_read(address, 55 + random_below(17));
+    end
     wait_idle();
     if (write_latency_min != write_latency_max)
       fail("tx_x_valid", $sformatf("write latency varies from %0d to %0d", write_latency_min, write_latency_max));
@@ -1580,21 +1681,26 @@ module kirkwall_tb;
     end
 
     // Every reset together, at minimum length, from a random state.
+    // The delays are drawn before the fork, whose branches start in an
+    // order that each simulator chooses.
     for (int i = 0; i < 2; i++) begin
+      int delay [3];
       plan_mixed(200, 1);
       wait_cycles(80 + random_below(200));
+      foreach (delay[d])
+        delay[d] = random_below(20);
       fork
         core_reset(64, 0.37);
         begin
-          #(random_below(20) * period_ns);
+          #(delay[0] * period_ns);
           lane_reset(0, 32);
         end
         begin
-          #(random_below(20) * period_ns);
+          #(delay[1] * period_ns);
           lane_reset(1, 32);
         end
         begin
-          #(random_below(20) * period_ns);
+          #(delay[2] * period_ns);
           cfg_reset(16);
         end
       join
@@ -1726,8 +1832,10 @@ module kirkwall_tb;
   // BANK TIMING, YIELD
   task automatic same_bank_stream(int count, bit write, logic [4:0] bank);
     for (int i = 0; i < count; i++)
-      for (int x = 0; x < 2; x++)
-        plan_access(write, address_at(x, bank ^ 5'(x), 18'(100 + i), 7'(i)), random_line(), 0, 0);
+      for (int x = 0; x < 2; x++) begin
+        logic [47:0] address = address_at(x, bank ^ 5'(x), 18'(100 + i), 7'(i));
+        plan_access(write, address, random_line(), 0, 0);
+      end
     wait_idle();
   endtask
 
@@ -1766,8 +1874,11 @@ module kirkwall_tb;
     wait_idle();
     for (int i = 0; i < 4; i++) begin
       for (int x = 0; x < 2; x++) begin
-        plan_access(i % 2, address_at(x, 5'(4 * i), 18'(400 + i), 7'(i)), random_line(), 0, 0);
-        plan_access(!(i % 2), address_at(x, 5'(4 * i + 17), 18'(400 + i), 7'(i)), random_line(), 0, 0);
+        logic [47:0] first = address_at(x, 5'(4 * i), 18'(400 + i), 7'(i));
+        logic [47:0] second;
+        plan_access(i % 2, first, random_line(), 0, 0);
+        second = address_at(x, 5'(4 * i + 17), 18'(400 + i), 7'(i));
+        plan_access(!(i % 2), second, random_line(), 0, 0);
       end
       wait_idle();
     end
@@ -1845,8 +1956,9 @@ module kirkwall_tb;
         for (int n = 0; n < 32; n++) begin
           logic [17:0] row = 18'(18'h2000 + 64 * k + n);
           if (n == first || n == first + 1) begin
+            logic [47:0] address = address_at(x, (n == first) ? 5'd31 : 5'd27, row, 7'(x));
             watch_ids[next_plan_id()] = 1;
-            plan_access(1, address_at(x, (n == first) ? 5'd31 : 5'd27, row, 7'(x)), random_line(), 0, 0);
+            plan_access(1, address, random_line(), 0, 0);
           end else begin
             plan_read(address_at(x, read_banks[used[x] % 30], row, 7'(x)), 0);
             used[x]++;
@@ -1999,8 +2111,10 @@ module kirkwall_tb;
   task automatic run_errors();
     parity_percent = 20;
     rank_error_percent = 15;
-    for (int i = 0; i < 240; i++)
-      plan_read(spread_address(i, 18'h500), random_below(2));
+    for (int i = 0; i < 240; i++) begin
+      logic [47:0] address = spread_address(i, 18'h500);
+      plan_read(address, random_below(2));
+    end
     wait_idle();
     parity_percent = 0;
     rank_error_percent = 0;
