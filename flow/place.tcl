@@ -7,6 +7,44 @@ set dbu [$block getDbUnitsPerMicron]
 # GLOBAL PLACEMENT
 global_placement -timing_driven -virtual_cts -density $::env(FLOW_PLACE_DENSITY)
 
+# RX CAPTURE STRIPS
+# Global placement draws the RX capture flops west toward the crossing FIFOs
+# that they feed. Each flop is moved beside the pin that it samples and
+# legalization settles the strip, so the lane windows rest on short input
+# wires. A flop whose D comes from logic goes to the middle of its lane.
+set core [$block getCoreArea]
+set strip_x [expr {[$core xMax] - round(3.0 * $dbu)}]
+foreach lane {a b} {
+  set pin_ys {}
+  set others {}
+  foreach inst [$block getInsts] {
+    if {![string match "u_rx_${lane}.*" [$inst getName]]} {
+      continue
+    }
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm D] getNet]
+    set bterms [expr {$net eq "NULL" ? {} : [$net getBTerms]}]
+    if {[llength $bterms] != 1} {
+      lappend others $inst
+      continue
+    }
+    set box [[lindex $bterms 0] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setLocation $strip_x $y
+    lappend pin_ys $y
+  }
+  if {[llength $pin_ys] == 0} {
+    error "No RX capture flop of lane $lane samples a pin"
+  }
+  set middle_y [expr {round([tcl::mathop::+ {*}$pin_ys] / double([llength $pin_ys]))}]
+  foreach inst $others {
+    $inst setLocation $strip_x $middle_y
+  }
+  puts "RX strip $lane: [llength $pin_ys] flops beside their pins, [llength $others] at the middle of the lane"
+}
+
 # SCAN CHAINS
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 
