@@ -16,7 +16,7 @@ PYTHON ?= python3
 PLATFORM_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 .PHONY: help ci selftests function early floorplan-check floorplan-check-selftest flow-gate flow-gate-selftest \
-  slvt-share slvt-share-selftest clock-report lane-summary path-classes signoff
+  slvt-share slvt-share-selftest clock-report lane-summary path-classes scan-enable signoff
 
 help:
 	@echo "make ci          what CI runs: function checks, the flow, the early check, the floorplan check, equivalence"
@@ -87,6 +87,13 @@ lane-summary: $(FINAL_GDS)
 	$(CHECK_ENV) CHECK_CORNER=slow CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" $(CHECK_RUN) checks/lane_summary.tcl
 	$(CHECK_ENV) CHECK_CORNER=fast CHECK_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" $(CHECK_RUN) checks/lane_summary.tcl
 
+# SCAN ENABLE
+# The latest scan enable in the shift mode at the slow corner.
+SCAN_ENABLE_SDC ?= constraints/kirkwall_shift.sdc
+scan-enable: $(FINAL_GDS)
+	$(CHECK_ENV) CHECK_SDC=$(SCAN_ENABLE_SDC) CHECK_CORNER=slow \
+	  CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" $(CHECK_RUN) checks/scan_enable.tcl
+
 # WORST PATHS BY CLASS
 # Setup at the slow corner and hold at the fast one. The fast corner reads
 # FF.spef from the folder of CHECK_SPEF, so each corner has its own extraction.
@@ -132,5 +139,5 @@ signoff:
 	$(MAKE) xcheck slvt-share scan-shift bench-sim-netlist || status=1; \
 	$(MAKE) equiv EQUIV_STAGE=fill || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) clock-report lane-summary CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
+	$(MAKE) clock-report lane-summary path-classes scan-enable CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
 	exit $$status
