@@ -33,6 +33,26 @@ Clocks
 - cfg_clk is asynchronous to all other clocks and is used only by the
   register port.
 
+Scan
+----
+
+The block has 24 scan chains, each inside one clock domain: chains 0 to 16
+on core_clk, 17 to 19 on rx_clk_a, 20 to 22 on rx_clk_b and 23 on cfg_clk.
+scan_in and scan_out of each chain sit side by side on the south edge. In
+the shift mode every clock pin runs at 100 MHz and the tester drives and
+samples each chain on its own clock, with 5 ns of the cycle outside the
+block on each side.
+
+scan_en drives every scan flop and the test enable of every clock gate. It
+is timed in the shift mode as an input with the same 5 ns budget against
+each chain clock, so the tester may switch it up to 5 ns before the next
+rising edge of the shift clocks, and that edge can be the capture edge. No
+extra settle cycles are needed at 100 MHz. Its tree reaches the latest
+enable about 1.75 ns after the pin at SS (run timing3), so a tester that
+captures at a shorter period must leave scan_en that long, plus the flop's
+setup time, before the capture edge. Capture at the functional period is
+not a mode of this block and is not timed.
+
 Bring-up
 --------
 

@@ -467,7 +467,10 @@ From west to east:
   register file at the north edge under the register port.
 - Write-buffer columns: PR0 and PR1 banks, pins facing east toward the lanes.
 - East band: lane A in the north half, lane B in the south half, launch and
-  capture flops in a strip along the pins.
+  capture flops in a strip along the pins. The placer draws the RX capture
+  flops west toward the crossing FIFOs that they feed, so the placement
+  script moves each one beside the pin that it samples before
+  legalization.
 
 The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that
 are the block's supply pins. Signals stay on M1 to M7. Over the macro
@@ -486,15 +489,25 @@ Size
 Trial synthesis gave 66,103 cells at QUEUE_DEPTH 24 and 75,849 at 32
 (runs trial-1 and trial-2 in the run table). Depth 32, the largest of the
 accepted range, comes nearest to the planned 85,000 cells and is set in the
-RTL. The throughput target needs 16 or more entries. With the floorplan
-sized for 62%, the first placement gave 56% and the routed layout 57.8%,
-so the core is about 7% larger than the target asks.
+RTL. The throughput target needs 16 or more entries.
+
+Utilization is the area of the logic cells and the macros over the core
+area, measured on the routed layout, so taps, fill and decap count as free
+area. The target is 62%, held to within 2 points by the floorplan check.
+The floorplan sizes the core from the synthesized cell area, with flops
+counted at their scan area, times a growth of 1.09 measured from synthesis
+to the routed layout, plus the macros. The outline was fixed at RTL freeze
+from 20,426 um2 of routed cells and macros, which bounds the die, ring
+included, to 33,500 to 35,700 um2.
 
 Test and sign-off names
 -----------------------
 
 - Scan: 24 chains, none crossing a clock domain, shared out by flop count
   and stitched by location. Clock-gate test enables are driven by scan_en.
+  The shift mode times scan_en as an input with 5 ns of the 10 ns shift
+  cycle outside the block, against each chain clock, and the layout repairs
+  its hold.
 - The workload run prints ``FIGURE read_lines_per_cycle``. The latency run
   prints ``FIGURE write_latency_cycles`` and ``FIGURE
   read_latency_max_cycles``.
