@@ -135,11 +135,19 @@ $(FLOW_BUILD)/gds.stamp: FORCE
 $(FLOW_BUILD)/picture.stamp: FORCE
 	$(call write_stamp,$(PICTURE_VERSION),$(FLOW_SCRIPTS)/picture.tcl)
 
+$(FLOW_BUILD)/unit_picture.stamp: FORCE
+	$(call write_stamp,$(GDS_MERGE_VERSION),$(addprefix $(FLOW_SCRIPTS)/,unit_picture.py picture_view.py))
+
+$(FLOW_BUILD)/congestion_picture.stamp: FORCE
+	$(call write_stamp,$(PICTURE_VERSION) $(GDS_MERGE_VERSION),\
+	  $(addprefix $(FLOW_SCRIPTS)/,congestion_picture.tcl congestion_picture.py picture_view.py))
+
 # STAGES
 run_logged = /usr/bin/time -a -o $(2) -f "Stage run time %e s, peak memory %M kB" \
   $(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "Failed, see $(2)"; exit 1; }
 
-.PHONY: synth floorplan scan place picture cts global_route route eco fill gds final_picture FORCE
+.PHONY: synth floorplan scan place picture cts global_route route eco fill gds final_picture \
+  unit_picture congestion_picture FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -154,6 +162,8 @@ eco: $(ECO_DB)
 fill: $(FILL_DB)
 gds: $(FINAL_GDS)
 final_picture: $(FINAL_PICTURE)
+unit_picture: $(UNIT_PICTURE)
+congestion_picture: $(CONGESTION_PICTURE)
 
 $(SYNTH_NETLIST): $(FLOW_BUILD)/synth.stamp
 	@test -n "$(RTL_FILES)" || { echo "No RTL files in $(DESIGN_JSON)"; exit 1; }
@@ -222,3 +232,23 @@ $(FINAL_PICTURE): $(FILL_DB) $(FLOW_BUILD)/picture.stamp
 	@FLOW_DEF=$(FLOW_BUILD)/final.def FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.5 FLOW_TECH_LEF=$(TECH_LEF) \
 	FLOW_CELL_LEFS="$(CELL_LEFS)" FLOW_MACRO_LEFS="$(MACRO_LEFS)" \
 	$(call run_logged,$(PICTURE_RUN) $(FLOW_SCRIPTS)/picture.tcl,$(FLOW_BUILD)/final_picture.log)
+
+# FLOORPLAN PICTURES
+# KLayout's Python module draws the units of the placed design, and the
+# congestion map of an OpenROAD global route on the global-route DEF. The
+# scale is 0.27 um a pixel, one cell row, because rows that straddle pixels
+# blend into a noisier and larger picture.
+$(UNIT_PICTURE): $(PLACE_DB) $(FLOW_BUILD)/unit_picture.stamp
+	@echo "Picture: $(FLOW_BUILD)/unit_picture.log"
+	@FLOW_DEF=$(PLACE_DB:.odb=.def) FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.27 FLOW_TECH_LEF=$(TECH_LEF) \
+	FLOW_CELL_LEFS="$(CELL_LEFS)" FLOW_MACRO_LEFS="$(MACRO_LEFS)" \
+	$(call run_logged,$(GDS_MERGE_RUN) $(FLOW_SCRIPTS)/unit_picture.py,$(FLOW_BUILD)/unit_picture.log)
+
+$(CONGESTION_PICTURE): $(GLOBAL_ROUTE_DB) $(FLOW_BUILD)/congestion_picture.stamp
+	@echo "Picture: $(FLOW_BUILD)/congestion_route.log, $(FLOW_BUILD)/congestion_picture.log"
+	@FLOW_DEF=$(GLOBAL_ROUTE_DB:.odb=.def) FLOW_HEATMAP=$(@:.png=.csv) FLOW_TECH_LEF=$(TECH_LEF) \
+	FLOW_CELL_LEFS="$(CELL_LEFS)" FLOW_MACRO_LEFS="$(MACRO_LEFS)" \
+	$(call run_logged,$(PICTURE_RUN) $(FLOW_SCRIPTS)/congestion_picture.tcl,$(FLOW_BUILD)/congestion_route.log)
+	@FLOW_DEF=$(GLOBAL_ROUTE_DB:.odb=.def) FLOW_HEATMAP=$(@:.png=.csv) FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.27 \
+	FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEFS="$(CELL_LEFS)" FLOW_MACRO_LEFS="$(MACRO_LEFS)" \
+	$(call run_logged,$(GDS_MERGE_RUN) $(FLOW_SCRIPTS)/congestion_picture.py,$(FLOW_BUILD)/congestion_picture.log)

@@ -4,18 +4,13 @@ foreach lef [concat $::env(FLOW_CELL_LEFS) $::env(FLOW_MACRO_LEFS)] {
 }
 read_def $::env(FLOW_DEF)
 
-# The display controls need the GUI, so the supply wires and pins, which
-# hide the cells at this size, are taken out of this copy of the layout.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial]} {
-    foreach wire [$net getSWires] {
-      odb::dbSWire_destroy $wire
-    }
-    foreach bterm [$net getBTerms] {
-      foreach bpin [$bterm getBPins] {
-        odb::dbBPin_destroy $bpin
-      }
-    }
-  }
-}
-save_image -resolution $::env(FLOW_PICTURE_RESOLUTION) $::env(FLOW_PICTURE)
+# Supply wires, the M8 and M9 supply pins and the fillers are left out, so
+# that the picture shows the cells and the signal routing.
+set die [[ord::get_db_block] getDieArea]
+set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+  [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+save_image -area $area -resolution $::env(FLOW_PICTURE_RESOLUTION) \
+  -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false} \
+  -display_option {"Layers/M8" false} -display_option {"Layers/M9" false} -display_option {"Layers/Pad" false} \
+  -display_option {"Instances/Physical/*" false} \
+  $::env(FLOW_PICTURE)
