@@ -89,6 +89,7 @@
       "+test=reset_lane",
       "+test=backpressure",
       "+test=timing",
+      "+test=age_order",
       "+test=registers",
       "+test=errors"
     ]

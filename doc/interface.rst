@@ -530,6 +530,11 @@ moment the core has taken the parameters, so that no bank is accessed
 inside an interval that began before the reset, and every read return
 still in flight arrives while nothing is outstanding and is dropped.
 
+A core reset leaves no trace of the state before it. The same requests,
+made at the same times relative to the end of the reset, give the same
+commands on cmd_x whatever traffic came before it and whatever the reset's
+length beyond its minimum.
+
 During a reset of a domain, every port behind it refuses transfers:
 fab_req_ready and fab_wdata_ready are low from the edge before the core
 logic enters reset until the edge after the quiet time begins,

@@ -67,7 +67,10 @@ Mutant survivors
   free return line between the two schedulers. After a core reset both
   reserves refill within two cycles, long before the quiet time ends, so
   which scheduler holds which line never shows at a port. No test is known
-  that can see it.
+  that can see it. This reasoning was wrong: the bit also decides the first
+  tie between the schedulers' refills after the quiet time, which shows on
+  cmd_x. Both survivors now have tests (*Sign-off of the final commit from
+  a clean checkout*).
 
 Signed-off run
 --------------

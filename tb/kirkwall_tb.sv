@@ -1497,6 +1497,7 @@ module kirkwall_tb;
       "reset_lane":   run_reset_lane();
       "backpressure": run_backpressure();
       "timing":       run_timing();
+      "age_order":    run_age_order();
       "registers":    run_registers();
       "errors":       run_errors();
       default:        fail("plusargs", {"unknown test ", test_name});
@@ -1721,9 +1722,65 @@ module kirkwall_tb;
       join
       wait_ready();
     end
+    same_after_core_reset();
     plan_mixed(60, 1);
     wait_idle();
     check_counters();
+  endtask
+
+  // SAME TRAFFIC AFTER EACH CORE RESET
+  // A core reset leaves nothing of the state before it, so the same requests
+  // after resets of either length parity, each after traffic on one lane
+  // alone, give the same commands cycle for cycle from the first one on.
+  // The rank is left out because it follows cmd_slot_phase, whose parity at
+  // the first grant depends on when the parameters arrive from cfg_clk.
+  bit     trace_on = 0;
+  longint trace_first = -1;
+  string  trace [$];
+
+  always @(negedge core_clk)
+    if (trace_on)
+      for (int x = 0; x < 2; x++)
+        if (cmd_valid_of(x) === 1'b1) begin
+          if (trace_first < 0)
+            trace_first = cycle;
+          trace.push_back($sformatf("+%0d %s %s bank %0d row %h column %h", cycle - trace_first, lane_name(x),
+                                    cmd_write_of(x) ? "write" : "read", cmd_bank_of(x), cmd_row_of(x), cmd_column_of(x)));
+        end
+
+  task automatic same_after_core_reset();
+    string first [$];
+    for (int k = 0; k < 4; k++) begin
+      int lane = k % 2;
+      int length = 64 + k / 2;
+      for (int i = 0; i < 6; i++)
+        plan_read(address_at(lane, 5'(3 * i + k), 18'(18'h3800 + 8 * k + i), 7'(i)), 0);
+      wait_idle();
+
+      core_reset(length, 0.3);
+      trace.delete();
+      trace_first = -1;
+      trace_on = 1;
+      for (int i = 0; i < 6; i++)
+        for (int x = 0; x < 2; x++)
+          plan_read(address_at(x, 5'(4 * i + x), 18'(18'h3900 + i), 7'(5 * i + x)), 0);
+      wait_idle();
+      trace_on = 0;
+
+      if (k == 0) begin
+        first = trace;
+      end else if (trace.size() != first.size()) begin
+        fail("cmd_x", $sformatf("%0d commands after core reset %0d (%0d cycles, after traffic on lane %s), %0d after the first",
+                                trace.size(), k, length, lane_name(lane), first.size()));
+      end else begin
+        foreach (trace[i])
+          if (trace[i] != first[i]) begin
+            fail("cmd_x", $sformatf("after core reset %0d (%0d cycles, after traffic on lane %s) command %0d is %s, after the first reset %s",
+                                    k, length, lane_name(lane), i, trace[i], first[i]));
+            break;
+          end
+      end
+    end
   endtask
 
   // RESETS AT MINIMUM LENGTH, LANE AND CFG SIDE
@@ -1991,6 +2048,132 @@ module kirkwall_tb;
       watched.delete();
       watch_ids.delete();
     end
+  endtask
+
+  // AGE ORDER OF TWO AGED WRITES
+  // Entry 20 of scheduler B must hold the older of two writes, so entry 19
+  // is emptied and filled again while entry 20 keeps its write. A long T_RTW
+  // holds that write back while the reads ahead of it drain, and the lane
+  // is off while the queue refills, so the turnaround of those reads still
+  // binds when the lane comes back on with both writes aged.
+  function automatic int plan_watched(bit write, logic [47:0] address);
+    int id = next_plan_id();
+    watch_ids[id] = 1;
+    plan_access(write, address, random_line(), 0, 0);
+    return id;
+  endfunction
+
+  function automatic access watched_access(int id);
+    foreach (watched[i])
+      if (watched[i].id == id)
+        return watched[i];
+    return null;
+  endfunction
+
+  task automatic run_age_order();
+    timing_t t;
+    logic [4:0] read_banks [$];
+    int drained [$];
+    int older_id;
+    int younger_id;
+    access older_write;
+    access younger_write;
+    longint last_read [2];
+    longint lane_back;
+    int older_limit = 255;
+    int younger_limit = 60;
+
+    for (int b = 0; b < 32; b++)
+      if (b != 10 && b != 21)
+        read_banks.push_back(5'(b));
+
+    t = reset_timing();
+    t.rtw = 255;
+    t.age_limit = older_limit;
+    set_timing(t);
+
+    // Entries 0 to 20: twenty reads, then the older write
+    write_ctrl(1, 1, 0);
+    wait_cycles(30);
+    for (int n = 0; n < 20; n++)
+      drained.push_back(plan_watched(0, address_at(1, read_banks[n], 18'(18'h1000 + n), 7'(n))));
+    older_id = plan_watched(1, address_at(1, 5'd21, 18'h2AAAA, 7'h55));
+    wait_accepted();
+    wait_cycles(4);
+
+    // The reads drain, the write waits on T_RTW. The younger write gets a
+    // shorter AGE_LIMIT, so both have aged when lane B is back.
+    write_ctrl(1, 1, 1);
+    t.age_limit = younger_limit;
+    reg_write_task(REG_AGE_LIMIT, t.age_limit);
+    foreach (drained[i])
+      while (!(watched_access(drained[i]).commanded[0] && watched_access(drained[i]).commanded[1]))
+        @(posedge core_clk);
+    write_ctrl(1, 1, 0);
+    wait_cycles(8);
+    older_write = watched_access(older_id);
+    if (older_write.commanded[0] || older_write.commanded[1])
+      fail("cmd_b_write", $sformatf("write accepted in cycle %0d granted before its turnaround ran out", older_write.accepted));
+
+    // Entries 0 to 18 again, then the younger write in entry 19
+    for (int n = 0; n < 19; n++)
+      void'(plan_watched(0, address_at(1, read_banks[n + 10], 18'(18'h1100 + n), 7'(n))));
+    younger_id = plan_watched(1, address_at(1, 5'd10, 18'h15555, 7'h2A));
+    wait_accepted();
+    younger_write = watched_access(younger_id);
+    while (cycle < younger_write.accepted + younger_limit + 4 || cycle < older_write.accepted + older_limit + 4)
+      @(posedge core_clk);
+
+    for (int r = 0; r < 2; r++) begin
+      last_read[r] = -1;
+      foreach (drained[i])
+        if (watched_access(drained[i]).command_cycle[r] > last_read[r])
+          last_read[r] = watched_access(drained[i]).command_cycle[r];
+    end
+    lane_back = cycle;
+    for (int r = 0; r < 2; r++)
+      if (lane_back + 40 > last_read[r] + t.rtw)
+        fail("cmd_b", $sformatf("run set-up: T_RTW from the read commanded in cycle %0d runs out before lane B is on again (cycle %0d)",
+                                last_read[r], lane_back));
+    write_ctrl(1, 1, 1);
+    wait_idle();
+
+    // Both writes were aged and waited only on the turnaround, so the older
+    // one takes each slot first, and only the grant already under way when
+    // the yield began may still go to a read.
+    if (!older_write.commanded[0] || !older_write.commanded[1] ||
+        !younger_write.commanded[0] || !younger_write.commanded[1]) begin
+      fail("cmd_b_write", $sformatf("aged writes in entries 20 and 19 commanded %0d/%0d and %0d/%0d",
+                                    older_write.commanded[0], older_write.commanded[1],
+                                    younger_write.commanded[0], younger_write.commanded[1]));
+    end else begin
+      int late_reads = 0;
+      for (int r = 0; r < 2; r++) begin
+        longint previous_read = -1;
+        if (older_write.command_cycle[r] > younger_write.command_cycle[r])
+          fail("cmd_b", $sformatf("rank %0d: write accepted in cycle %0d commanded in cycle %0d after the younger write accepted in cycle %0d (cycle %0d)",
+                                  r, older_write.accepted, older_write.command_cycle[r],
+                                  younger_write.accepted, younger_write.command_cycle[r]));
+        foreach (watched[i])
+          if (!watched[i].write && watched[i].commanded[r] && watched[i].command_cycle[r] < older_write.command_cycle[r]) begin
+            if (watched[i].command_cycle[r] > previous_read)
+              previous_read = watched[i].command_cycle[r];
+            if (watched[i].command_cycle[r] > lane_back)
+              late_reads++;
+          end
+        if (older_write.command_cycle[r] > previous_read + t.rtw + 2)
+          fail("cmd_b", $sformatf("rank %0d: aged write commanded in cycle %0d, T_RTW after the read of cycle %0d allows %0d",
+                                  r, older_write.command_cycle[r], previous_read, previous_read + t.rtw));
+      end
+      if (late_reads > 1)
+        fail("cmd_b", $sformatf("%0d read sectors commanded during the yield to the aged write, expected at most 1", late_reads));
+      $display("NOTE %s aged writes: entry 20 commanded in cycles %0d %0d, entry 19 in %0d %0d, %0d read sectors during the yield",
+               now_text(), older_write.command_cycle[0], older_write.command_cycle[1],
+               younger_write.command_cycle[0], younger_write.command_cycle[1], late_reads);
+    end
+    watched.delete();
+    watch_ids.delete();
+    set_timing(reset_timing());
   endtask
 
   // REGISTERS
