@@ -17,7 +17,7 @@ CLOCK_PHASES_NS = {"core_clk": 0.0, "rx_clk_a": 1.3, "rx_clk_b": 2.7, "cfg_clk":
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 SYNC_FIRST = re.compile(r"(^|\.)first\$_DFF\w*$")
 SIMPLE_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
