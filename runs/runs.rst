@@ -109,3 +109,55 @@ and macros. Commits are those of the RTL and flow that the run used.
      - 0 router, drc passed
      - 15,744
      - *Sign-off from a clean checkout*
+   * - timing1
+     - bfd27ae, shift constraints with scan_en free
+     - sign-off timing on the route-4 layout
+     - 76,146 synthesized, 96,323 routed
+     - -6.251 (shift, scan_en)
+     - -4240 (shift)
+     - -0.052 (shift, scan_en)
+     - 0
+     - not run
+     - 15,744
+     - *Scan enable timing and RX capture strips*
+   * - route-5
+     - b044285
+     - GDS, sign-off timing (run timing2)
+     - 76,430 synthesized, 95,792 routed
+     - +0.019 (flow)
+     - 0.0
+     - +0.006 (flow)
+     - 0
+     - 0 router
+     - 15,674
+     - *Scan enable timing and RX capture strips*
+   * - route-6
+     - 8e54704
+     - GDS, sign-off timing (run timing3)
+     - 76,430 synthesized, 96,908 routed
+     - +0.025 (flow), +0.038 (sign-off)
+     - 0.0
+     - +0.008 (flow), +0.006 (sign-off)
+     - 0
+     - 0 router, routing check passed
+     - 15,782
+     - *Scan enable timing and RX capture strips*
+
+Pictures
+--------
+
+The pictures in runs/images are of route-6, which the sign-off run of the
+final commit rebuilt unchanged. They are made by ``make unit_picture``,
+``make final_picture`` and ``make congestion_picture``.
+
+- placement.png: the placed design, every register coloured by its unit
+  and the logic between registers by the unit of its nearest registers,
+  with the 20 SRAMs outlined. The fabric ports are on the west edge, the
+  PHY lanes on the east edge with the TX and RX strips along them.
+- routed.png: the routed layout with the supply nets, M8, M9 and fill
+  hidden. The M7 and M6 signal wiring covers most of the block.
+- congestion.png: gcell usage of a global route of route-6's global-route
+  database in OpenROAD with the flow's layer settings (1.078 m of
+  wire and no overflow, against 1.094 m and no overflow in the flow's own
+  global route), in 10% steps. It is fullest over the SRAM columns, where
+  M1 to M4 are blocked, and in the gaps between the SRAMs.
