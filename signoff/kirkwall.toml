@@ -123,6 +123,15 @@ from = ["rst_core_n", "rst_cfg_n", "rst_rx_a_n", "rst_rx_b_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized for assertion and release in its own clock by a reset_sync"
 
+# scan_en is free in the shift mode, so that mode is searched too. The
+# reset pins still reach only the first stage of each reset_sync there,
+# because no scan flop has an asynchronous reset and scan adds no bypass.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_rx_a_n", "rst_rx_b_n"]
+modes = ["shift"]
+reason = "asynchronous reset pins in the shift mode, each reaching only the first stage of its reset_sync, as in the functional mode"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo_a.write_gray*", "u_fifo_a.read_gray*", "u_fifo_b.write_gray*", "u_fifo_b.read_gray*"]
