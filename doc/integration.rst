@@ -48,7 +48,7 @@ is timed in the shift mode as an input with the same 5 ns budget against
 each chain clock, so the tester may switch it up to 5 ns before the next
 rising edge of the shift clocks, and that edge can be the capture edge. No
 extra settle cycles are needed at 100 MHz. Its tree reaches the latest
-enable about 1.75 ns after the pin at SS (run timing3), so a tester that
+enable 1.75 ns after the pin at SS (run signoff-5), so a tester that
 captures at a shorter period must leave scan_en that long, plus the flop's
 setup time, before the capture edge. Capture at the functional period is
 not a mode of this block and is not timed.

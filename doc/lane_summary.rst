@@ -19,9 +19,10 @@ is the setup check, the early side the hold check.
 Worst margins
 -------------
 
-Layout of run route-4, rebuilt from a clean checkout of commit 491d13f by
-``make signoff`` (run signoff-3), with the wires that the sign-off command
-extracted in that run, timed by ``make lane-summary``. SS is 0.63 V and 100 C, FF is 0.77 V and 0 C.
+Layout of run route-6, rebuilt from a clean checkout of commit 4cdeb07 by
+``make signoff`` (run signoff-5), with the wires that the sign-off command
+extracted in that run, timed by ``make lane-summary``. SS is 0.63 V and
+100 C, FF is 0.77 V and 0 C.
 
 .. list-table::
    :header-rows: 1
@@ -32,40 +33,42 @@ extracted in that run, timed by ``make lane-summary``. SS is 0.63 V and 100 C, F
      - Early side, SS (ps)
      - Late side, FF (ps)
      - Early side, FF (ps)
-     - Worst pins (SS)
+     - Worst pins or flops (SS)
    * - A
      - TX
-     - 40.1
-     - 48.3
-     - 43.8
-     - 70.6
-     - tx_a_data[30], tx_a_valid
+     - 50.2
+     - 45.9
+     - 47.7
+     - 70.3
+     - tx_a_data[162], tx_a_data[302]
    * - A
      - RX
-     - 171.0
-     - 111.2
-     - 235.5
-     - 148.7
-     - captured_data[6], captured_data[148]
+     - 267.7
+     - 61.5
+     - 284.0
+     - 118.2
+     - captured_valid, captured_data[311]
    * - B
      - TX
-     - 38.7
-     - 48.0
-     - 43.4
-     - 72.4
-     - tx_b_data[163], tx_b_data[45]
+     - 49.7
+     - 42.3
+     - 47.5
+     - 68.3
+     - tx_b_data[132], tx_b_data[260]
    * - B
      - RX
-     - 193.3
-     - 109.1
-     - 231.2
-     - 162.9
-     - captured_parity[0], captured_data[94]
+     - 256.8
+     - 81.5
+     - 261.7
+     - 149.5
+     - captured_valid, captured_data[11]
 
-Every lane meets its window at both corners. The tightest figure is the
-late side of the TX lanes, 38.7 to 40.1 ps at SS, which is set by the spread
-of the launch flops' clock-to-output and port buffers against the
-forwarding chain.
+Every lane meets its window at both corners. The tightest figures are the
+TX lanes, 42.3 to 50.2 ps at SS, set by the spread of the launch flops'
+clock-to-output and port buffers against the forwarding chain. The RX
+capture flops sit beside their pins, so the read data reach them early
+against the lane's clock tree, and the early side (hold) is the tighter
+side of the RX window, 61.5 ps at SS on lane A.
 
 Lane clocks
 -----------
@@ -83,28 +86,28 @@ the RX trees at all of their registers, the FIFO write side included.
      - Insertion FF (ps)
      - Skew FF (ps)
    * - lane A branch of core_clk
-     - 231.8 to 236.5
-     - 4.7
-     - 150.7 to 156.8
-     - 6.1
+     - 218.0 to 220.9
+     - 2.9
+     - 142.4 to 146.8
+     - 4.4
    * - lane B branch of core_clk
-     - 228.1 to 231.7
-     - 3.6
-     - 147.9 to 152.6
-     - 4.7
+     - 217.2 to 223.9
+     - 6.8
+     - 141.4 to 147.0
+     - 5.7
    * - rx_clk_a
-     - 199.2 to 212.1
-     - 12.9
-     - 127.2 to 142.1
-     - 15.0
+     - 190.3 to 205.6
+     - 15.3
+     - 124.0 to 140.4
+     - 16.4
    * - rx_clk_b
-     - 184.9 to 198.8
-     - 14.0
-     - 105.2 to 127.9
-     - 22.7
+     - 164.5 to 175.3
+     - 10.8
+     - 95.2 to 112.2
+     - 17.0
 
 The limits are 60 ps of skew and 380 ps of insertion on every tree. The
 sign-off command's own timing in the same run agrees: output setup passes
-by 38.7 ps at SS (tx_b_data[163]), and output hold, worst over every
-output, by 51.3 ps at FF. The
-SRAMs have a typical view only, which does not enter these lane paths.
+by 49.7 ps at SS (tx_b_data[132]), and output hold, worst over every
+output, by 44.3 ps at FF (scan_out[22]). The SRAMs have a typical view
+only, which does not enter these lane paths.

@@ -142,6 +142,17 @@ and macros. Commits are those of the RTL and flow that the run used.
      - 0 router, routing check passed
      - 15,782
      - *Scan enable timing and RX capture strips*
+   * - signoff-5
+     - 4cdeb07
+     - GDS from a clean checkout, whole sign-off run, SIGNOFF PASS
+     - 76,410 synthesized, 96,908 routed
+     - +0.038 (sign-off)
+     - 0.0
+     - +0.006 (sign-off)
+     - 0
+     - 0 router, drc passed
+     - 15,782
+     - *Sign-off of the final commit from a clean checkout*
 
 Pictures
 --------

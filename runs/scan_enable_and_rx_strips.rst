@@ -86,6 +86,13 @@ setup 37.8 ps at SS (u_sched_a.eligible_q[14]), worst hold 6.2 ps at FF
 1,750 ps after the pin at SS, with 3,011 ps of slack (make scan-enable on
 the timing3 extraction).
 
+These lane figures rest on wires estimated from placement. On the
+sign-off extraction of run signoff-5 the RX early side of route-6 is
+61.5 ps (lane A) and 81.5 ps (lane B) at SS, lower than route-4's 111.2
+and 109.1, while the late side rose to 267.7 and 256.8. With the capture
+flops at the pins, the data arrive sooner against the same lane clock
+tree. Every window is still met.
+
 Hold at FF went from 8.2 ps (route-4, signoff-4) to 6.2 ps. The final
 figures are those of the whole sign-off run in *Sign-off of the final
 commit from a clean checkout*.
