@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 -include model/murphi/model.mk
 -include tools/equiv.mk
 -include tools/xcheck.mk
@@ -25,6 +26,7 @@ help:
 	@echo "make early       sign-off early check on the placed DEF"
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make scan-shift  shift a random stream through every chain of the final netlist"
+	@echo "make handoff     GDS, LEF, Liberty, netlists, SPEF and standalone SDC of the routed layout (build/handoff)"
 	@echo "make signoff     every level to GDS, then the whole sign-off run"
 
 # FUNCTION
