@@ -6,6 +6,48 @@ notes are for the chip that places twelve of them and for the PHY and
 fabric around each. Port timing and protocols are in *Kirkwall-SIL
 interface*.
 
+Views
+-----
+
+``make handoff`` writes the views of the routed layout into build/handoff.
+They are built from the layout of run signoff-5 and are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Corner
+     - Mode
+   * - kirkwall.gds
+     - merged layout
+     - all
+     - all
+   * - kirkwall.lef
+     - abstract: pins, obstructions on M1 to M7, VDD and VSS on M8 and M9
+     - all
+     - all
+   * - kirkwall.v, kirkwall_physical.v
+     - netlist without and with taps, fill and decap
+     - all
+     - all
+   * - kirkwall_func.sdc, kirkwall_shift.sdc
+     - standalone constraints, budgets as numbers against a register clock pin
+     - all
+     - func, shift
+   * - kirkwall_SS.lib, kirkwall_TT.lib, kirkwall_FF.lib
+     - timing models written without driving cells
+     - SS, TT, FF
+     - func
+   * - kirkwall_SS.spef, kirkwall_TT.spef, kirkwall_FF.spef
+     - the flow's own extraction
+     - SS, TT, FF
+     - all
+
+The timing models leave out exceptions that name -through or -to points,
+which are the TX multicycle pair and the crossing bounds, so their TX and
+crossing arcs have not yet been compared with flat timing.
+
 Placement and pins
 ------------------
 
