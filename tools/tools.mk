@@ -19,6 +19,9 @@ SYNTH_VERSION = $(shell $(GATESYN) --version 2>&1 | head -1)
 PNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(TOOL_THREADS) -exit
 PNR_HOOKS := $(TOOLS_DIR)/pnr_hooks.tcl
 PNR_VERSION = $(shell $(LAYPNR) -version 2>&1 | head -1)
+# The router stamps the first line of every file it writes with its name
+# and build. Committed views drop that line for a header of their own.
+PNR_STAMP_STRIP = sed -e '1{/^\(\#\|\/\*\) generated-by: /d}'
 
 # PICTURES
 # The router draws no pictures, so OpenROAD renders the DEF off screen.
