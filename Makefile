@@ -42,7 +42,7 @@ early: $(PLACE_DB)
 # routed layout, so that taps, fill and decap count as free area.
 floorplan-check: $(FINAL_GDS)
 	$(PYTHON) checks/floorplan_check.py --def $(FLOW_BUILD)/final.def --lef $(PLATFORM_LEFS) --chains \
-	  --settings $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/place.tcl --pending signoff/pending
+	  --settings $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/place.tcl $(if $(wildcard signoff/pending),--pending signoff/pending)
 
 # The check must fail on a floorplan that breaks the targets.
 floorplan-check-selftest:
@@ -51,17 +51,28 @@ floorplan-check-selftest:
 	else echo "floorplan check fails on tests/cases/floorplan_bad.def, as it must"; fi
 
 # FLOW GATE
+# Misses may stand only in signoff/pending, and every unconstrained endpoint
+# must be explained.
+FLOW_GATE = $(PYTHON) checks/flow_gate.py --explained constraints/unconstrained_endpoints.txt \
+  $(if $(wildcard signoff/pending),--pending signoff/pending)
+
 flow-gate: $(PLACE_DB)
-	$(PYTHON) checks/flow_gate.py --metrics $(FLOW_BUILD)/place.metrics --pending signoff/pending
+	$(FLOW_GATE) --metrics $(FLOW_BUILD)/place.metrics --unconstrained $(FLOW_BUILD)/place.unconstrained
 
 flow-gate-routed: $(FINAL_GDS)
-	$(PYTHON) checks/flow_gate.py --routed --metrics $(FLOW_BUILD)/fill.metrics --pending signoff/pending
+	$(FLOW_GATE) --routed --metrics $(FLOW_BUILD)/fill.metrics --unconstrained $(FLOW_BUILD)/fill.unconstrained
 
-# The gate must fail on unlisted negative slack and unconstrained endpoints.
+# The gate must fail on unlisted negative slack and on an unexplained
+# unconstrained endpoint.
+FLOW_GATE_BAD = flow_gate_bad flow_gate_unexplained
 flow-gate-selftest:
-	@if $(PYTHON) checks/flow_gate.py --metrics tests/cases/flow_gate_bad.metrics --pending tests/cases/pending_none > build/flow_gate_selftest.log 2>&1; then \
-	  echo "flow gate passed a failing stage"; cat build/flow_gate_selftest.log; exit 1; \
-	else echo "flow gate fails on tests/cases/flow_gate_bad.metrics, as it must"; fi
+	@for case in $(FLOW_GATE_BAD); do \
+	  if $(PYTHON) checks/flow_gate.py --explained constraints/unconstrained_endpoints.txt \
+	      --metrics tests/cases/$$case.metrics --unconstrained tests/cases/$$case.unconstrained \
+	      > build/flow_gate_selftest.log 2>&1; then \
+	    echo "flow gate passed tests/cases/$$case"; cat build/flow_gate_selftest.log; exit 1; \
+	  else echo "flow gate fails on tests/cases/$$case, as it must"; grep FAIL build/flow_gate_selftest.log; fi; \
+	done
 
 # SLVT SHARE
 slvt-share: $(FINAL_GDS)

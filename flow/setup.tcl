@@ -130,6 +130,16 @@ proc write_metrics {stage {routing {}}} {
   set count 0
   regexp {There are (\d+) unconstrained endpoints} $unconstrained -> count
   dict set metrics unconstrained_endpoints $count
+
+  # The endpoints themselves go to a list that the flow gate holds against
+  # the explained ones.
+  set file [open $::env(FLOW_BUILD)/$stage.unconstrained w]
+  foreach line [split $unconstrained \n] {
+    if {[regexp {^\s+(\S+)\s*$} $line -> endpoint]} {
+      puts $file $endpoint
+    }
+  }
+  close $file
   dict set metrics unmatched_constraints $::unmatched_constraints
   unset_case_analysis [get_ports scan_en]
 
