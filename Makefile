@@ -148,8 +148,9 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) gds
+	$(MAKE) handoff
 	status=0; \
-	$(MAKE) xcheck slvt-share scan-shift bench-sim-netlist || status=1; \
+	$(MAKE) xcheck slvt-share scan-shift bench-sim-netlist flow-gate-routed floorplan-check || status=1; \
 	$(MAKE) equiv EQUIV_STAGE=fill || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) clock-report lane-summary path-classes scan-enable CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \

@@ -15,6 +15,17 @@ gds = "$flow/final.gds"
 name = "fakeregfile_64x64"
 model = ["model/fakeregfile_64x64.v"]
 
+# HAND-OFF VIEWS
+# The committed abstract and timing models must equal those that make
+# handoff writes from the layout under judgement.
+[[rebuilt]]
+committed = "views/kirkwall.lef"
+built = "build/handoff/kirkwall.lef"
+
+[[rebuilt]]
+committed = "views/kirkwall_*.lib"
+built = "build/handoff/kirkwall_*.lib"
+
 # MODES
 [[mode]]
 name = "func"
