@@ -17,7 +17,8 @@ PYTHON ?= python3
 PLATFORM_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 .PHONY: help ci selftests function early floorplan-check floorplan-check-selftest flow-gate flow-gate-selftest \
-  slvt-share slvt-share-selftest clock-report lane-summary path-classes scan-enable signoff
+  slvt-share slvt-share-selftest clock-report lane-summary port-insertion port-insertion-selftest \
+  path-classes scan-enable signoff
 
 help:
 	@echo "make ci          what CI runs: function checks, the flow, the early check, the floorplan check, equivalence"
@@ -100,6 +101,27 @@ lane-summary: $(FINAL_GDS)
 	$(CHECK_ENV) CHECK_CORNER=slow CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" $(CHECK_RUN) checks/lane_summary.tcl
 	$(CHECK_ENV) CHECK_CORNER=fast CHECK_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" $(CHECK_RUN) checks/lane_summary.tcl
 
+# PORT REGISTER INSERTION
+# Clock arrival at the registers behind each port group and each lane, for
+# the chip's tree balancing. It needs the sign-off extraction, and the fast
+# corner reads FF.spef from the folder of CHECK_SPEF.
+port-insertion: $(FINAL_GDS)
+	$(CHECK_ENV) CHECK_CORNER=slow CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" $(CHECK_RUN) checks/port_insertion.tcl
+	$(CHECK_ENV) CHECK_SPEF=$(if $(CHECK_SPEF),$(dir $(CHECK_SPEF))FF.spef) CHECK_CORNER=fast \
+	  CHECK_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" $(CHECK_RUN) checks/port_insertion.tcl
+
+# The check must fail on a group that matches no port, and on one whose ports
+# reach no register of its clock.
+PORT_INSERTION_BAD_GROUPS = fabric core_clk fabric_* rx_a core_clk rx_a_*
+port-insertion-selftest: $(FINAL_GDS) | build
+	@if $(CHECK_ENV) CHECK_CORNER=slow CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" CHECK_PORT_GROUPS="$(PORT_INSERTION_BAD_GROUPS)" \
+	  $(CHECK_RUN) checks/port_insertion.tcl > build/port_insertion_selftest.log 2>&1; then \
+	  echo "port insertion check passed groups without registers"; tail -n 20 build/port_insertion_selftest.log; exit 1; \
+	elif grep -q "group fabric, pattern fabric_\* matches no port" build/port_insertion_selftest.log && \
+	  grep -q "group rx_a finds no register on core_clk" build/port_insertion_selftest.log; then \
+	  echo "port insertion check fails on $(PORT_INSERTION_BAD_GROUPS), as it must"; \
+	else echo "port insertion check failed for another reason"; tail -n 20 build/port_insertion_selftest.log; exit 1; fi
+
 # SCAN ENABLE
 # The latest scan enable in the shift mode at the slow corner.
 SCAN_ENABLE_SDC ?= constraints/kirkwall_shift.sdc
@@ -153,5 +175,5 @@ signoff:
 	$(MAKE) xcheck slvt-share scan-shift bench-sim-netlist flow-gate-routed floorplan-check || status=1; \
 	$(MAKE) equiv EQUIV_STAGE=fill || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) clock-report lane-summary path-classes scan-enable CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
+	$(MAKE) clock-report lane-summary port-insertion path-classes scan-enable CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
 	exit $$status

@@ -4,43 +4,62 @@ Kirkwall-SIL integration notes
 Kirkwall-SIL is one flat hardened block, one for each memory channel. These
 notes are for the chip that places twelve of them and for the PHY and
 fabric around each. Port timing and protocols are in *Kirkwall-SIL
-interface*.
+interface*. Every figure here comes from the layout of run signoff-5
+(route-6, ``make signoff`` from a clean checkout of commit 4cdeb07) and the
+wires that the sign-off command extracted in that run.
 
 Views
 -----
 
-``make handoff`` writes the views of the routed layout into build/handoff.
-They are built from the layout of run signoff-5 and are not committed.
+``make handoff`` writes every view of the routed layout into build/handoff.
+The abstract and the timing models are also committed in views/. They are
+generated files, which ``make handoff`` rewrites and the sign-off command
+holds equal to the ones just rebuilt. The netlists, constraints, SPEF and
+GDS stay in build/handoff and are not committed.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+     - Written by
+     - Committed in
      - Corner
      - Mode
    * - kirkwall.gds
      - merged layout
+     - make handoff
+     - no
      - all
      - all
    * - kirkwall.lef
      - abstract: pins, obstructions on M1 to M7, VDD and VSS on M8 and M9
+     - make handoff
+     - views/
      - all
      - all
    * - kirkwall.v, kirkwall_physical.v
      - netlist without and with taps, fill and decap
+     - make handoff
+     - no
      - all
      - all
    * - kirkwall_func.sdc, kirkwall_shift.sdc
      - standalone constraints, budgets as numbers against a register clock pin
+     - make handoff
+     - no
      - all
      - func, shift
    * - kirkwall_SS.lib, kirkwall_TT.lib, kirkwall_FF.lib
      - timing models written without driving cells
+     - make handoff
+     - views/
      - SS, TT, FF
      - func
    * - kirkwall_SS.spef, kirkwall_TT.spef, kirkwall_FF.spef
      - the flow's own extraction
+     - make handoff
+     - no
      - SS, TT, FF
      - all
 
@@ -48,32 +67,318 @@ The timing models leave out exceptions that name -through or -to points,
 which are the TX multicycle pair and the crossing bounds, so their TX and
 crossing arcs have not yet been compared with flat timing.
 
-Placement and pins
-------------------
+Outline and pins
+----------------
 
-- The fabric ports are on the west edge, the PHY ports on the east edge
-  (lane A on the north half, lane B on the south half), the register port on
-  the north edge, and core_clk, rst_core_n and the scan ports on the south
-  edge. Signal pins are on M4 to M7.
-- Supply pins are the M8 and M9 straps (VDD, VSS). The chip grid must feed
-  them from above; the block's own static drop is measured with its straps
-  fed as the sign-off configuration states, and the chip's own drop adds to
-  it, so the 2% budget is shared between the levels.
-- The block's routing stays on M1 to M7, so the chip may route over it on
-  M8 and above only where its own straps leave room.
+The outline is 156.6 by 218.16 um with its origin at the lower left corner.
+The block's cells and macros lie in a core 2.16 um inside the outline on
+every side. Signal pins sit on the outline, each 0.07 or 0.084 um deep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Pins
+     - Spacing on one layer (um)
+   * - west
+     - fabric: requests and write data on the north half, read data on the
+       south half
+     - M4, M6
+     - 1,356
+     - 0.26 to 0.32
+   * - east
+     - lane A and its command port on the north half, lane B and its
+       command port on the south half, cmd_slot_phase at the middle
+     - M4, M6
+     - 1,393
+     - 0.26 to 0.32
+   * - north
+     - register port, cfg_clk, rst_cfg_n, over the middle 30% of the edge
+     - M5, M7
+     - 85
+     - 1.1
+   * - south
+     - core_clk, rst_core_n and scan_en at the middle, scan_in and scan_out
+       of each chain side by side
+     - M5, M7
+     - 51
+     - 5.8
+
+No pin lies within 4 um of a corner. The bits of the two line ports are
+ordered by the SRAM row that holds them, and the TX and RX bits of a lane
+alternate, so the fabric and the PHY can meet their pins straight on.
+
+Supply pins
+-----------
+
+VDD and VSS are pins only on the M8 and M9 straps, which cover the block
+as a mesh. Beneath them the block's own grid (M1 and M2 rails, M5, M6 and
+M7 straps, and the SRAM straps) lies under the M1 to M7 obstructions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Direction
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - First strap centre (um)
+     - Length
+   * - VDD
+     - M9
+     - north to south
+     - 7
+     - 1.6
+     - 21.6
+     - x = 16.96
+     - y = 2.15 to 216.01
+   * - VSS
+     - M9
+     - north to south
+     - 7
+     - 1.6
+     - 21.6
+     - x = 6.16
+     - y = 2.15 to 216.01
+   * - VDD
+     - M8
+     - east to west
+     - 10
+     - 1.6
+     - 21.6
+     - y = 16.96
+     - x = 2.16 to 154.44
+   * - VSS
+     - M8
+     - east to west
+     - 10
+     - 1.6
+     - 21.6
+     - y = 6.16
+     - x = 2.16 to 154.44
+
+VDD and VSS straps alternate every 10.8 um on both layers. The straps end
+inside the outline, so the chip's grid cannot join them at the edges and
+must reach them from above, on M9 and M8 as the straps run. Over a copy
+of the block the chip may place supply metal on M9 only on top of the
+block's M9 straps of the same net (same x and width), and on M8 only on top
+of its M8 straps, because any other supply shape on these layers would
+cross a strap of the other net.
+
+The static IR drop limit of the specification is 2% on each rail for the
+chip and the block together, since their drops add. Sign-off feeds each net
+at the block pins on their highest layer, because the sign-off
+configuration names no power sources. In signoff-5 it held each of the
+seven M9 straps of each net at the ideal supply (0.70 V at TT) over its
+whole length, at 112.8 mW on the workload. The block's share and what is
+left for the chip are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block, signoff-5
+     - Worst point in the block
+     - Left for the chip's grid
+   * - VDD
+     - 1.63% (11.4 mV)
+     - u_return_buffer.u_pr0_sram1
+     - 0.37% (2.6 mV)
+   * - VSS
+     - 1.48% (10.4 mV)
+     - u_return_buffer.u_pr0_sram4
+     - 0.52% (3.6 mV)
+
+The chip's share is counted from its supply to each M9 strap, and must
+hold at every point along every strap, because the block's figure takes
+each strap as an equipotential. One copy draws about 161 mA at TT (112.8 mW
+at 0.70 V), and twelve copies about 1.9 A. These figures rest on the SRAM's
+typical-only model plus 1.5 mW for each SRAM, so they are estimates.
+
+Placing the twelve copies
+-------------------------
+
+Each placement must keep the following.
+
+- The abstract obstructs M1 to M7 over the whole outline, pins included.
+  The chip must place and route nothing on M1 to M7 over the block, and it
+  reaches each pin from outside the outline on the pin's own layer: M4 and
+  M6 on the west and east edges, M5 and M7 on the north and south edges.
+- The block needs no halo for its own sake. Its cells stay 2.16 um inside
+  the outline, so chip cells and rows may abut it. Where the chip's wires
+  do not meet the pins straight on, it needs a channel beside the edge in
+  which each turning bit takes one M5 or M7 track (0.048 or 0.064 um). All
+  1,356 fabric bits turning would need a channel of about 76 um on the
+  west edge, and the 703 bits of its north half about 39 um. Another
+  block's obstructions must stay out of that channel.
+- The chip may route over the block on M8 and above only, in the room that
+  the straps leave. A wire beside a 1.6 um strap must keep 1.0 um from it
+  (the wide-metal spacing of ASAP7's M8 and M9 over a parallel run), so
+  each 9.2 um gap between straps leaves 7.2 um, about 90 tracks at the
+  0.08 um pitch.
+- The block's extraction had nothing above M7 but its own straps. Wires
+  that the chip routes over it add coupling that the signoff-5 margins do
+  not include, so the chip's own timing must use its own extraction.
+- Only the R0 orientation was laid out and signed off. The flow places
+  pins, macros and grid in one outline at the origin, and the abstract
+  states no SYMMETRY. A mirrored copy moves its pins to the opposite edge
+  and shifts its straps against the 21.6 um pitch (under MY the first VDD
+  strap on M9 is centred 10.04 um from the west edge instead of 16.96 um),
+  so the chip must offset the copy or its grid to match, and the copy
+  rests on the chip's own DRC, LVS and timing.
 
 Clocks
 ------
 
-- core_clk enters at the south edge. The block's tree is built for 60 ps of
-  skew and at most 380 ps of insertion; the chip balances its own tree to
-  the block's insertion as reported in the lane summary.
+- core_clk enters at the south edge. The block's trees are built for 60 ps
+  of skew and at most 380 ps of insertion, and the chip balances its own
+  tree to the arrival at the block's port registers given below.
 - rx_clk_a and rx_clk_b come from the PHY with the read data and may have
   any phase. tx_clk_a and tx_clk_b are forwarded by the block with the
   write data, inverted, so their rising edge is near the middle of each
   word.
 - cfg_clk is asynchronous to all other clocks and is used only by the
   register port.
+
+Clock insertion at the port registers
+-------------------------------------
+
+The table gives the clock arrival at the clock pins of the registers that
+paths from a port group's inputs end at, or that paths to its outputs start
+from. Clocks are propagated from their clock port through the block's tree,
+with the wires extracted in signoff-5 and without derates (rising edge,
+late arrival). ``make port-insertion`` writes these figures, and ``make
+signoff`` runs it after the sign-off command. It fails when a group finds
+no register or a clock pin has no extracted wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Registers
+     - SS min (ps)
+     - SS mean (ps)
+     - SS max (ps)
+     - FF min (ps)
+     - FF mean (ps)
+     - FF max (ps)
+   * - fabric (fab_*)
+     - core_clk
+     - 2,022
+     - 212.9
+     - 218.5
+     - 225.5
+     - 131.8
+     - 141.1
+     - 147.9
+   * - command (cmd_*, cmd_slot_phase)
+     - core_clk
+     - 67
+     - 212.4
+     - 218.9
+     - 226.3
+     - 139.1
+     - 143.7
+     - 151.6
+   * - register (reg_*)
+     - cfg_clk
+     - 108
+     - 104.5
+     - 107.3
+     - 108.6
+     - 64.7
+     - 67.6
+     - 69.0
+   * - lane A TX launch
+     - core_clk, lane A branch
+     - 330
+     - 218.0
+     - 219.8
+     - 220.9
+     - 142.4
+     - 144.9
+     - 146.8
+   * - lane B TX launch
+     - core_clk, lane B branch
+     - 330
+     - 217.2
+     - 220.5
+     - 223.9
+     - 141.4
+     - 144.4
+     - 147.0
+   * - lane A RX capture
+     - rx_clk_a
+     - 330
+     - 190.3
+     - 194.1
+     - 199.3
+     - 128.1
+     - 130.1
+     - 132.4
+   * - lane B RX capture
+     - rx_clk_b
+     - 330
+     - 164.5
+     - 169.7
+     - 175.3
+     - 95.2
+     - 99.6
+     - 102.3
+
+The chip balances its core_clk tree so that its registers facing the
+fabric and the command port see the clock about when these do, 218.5 ps
+after the block's core_clk pin at SS and 141.1 ps at FF. Any difference
+uses up part of the port budgets of *Kirkwall-SIL interface*. The lane
+windows are counted at the pins against the lane clocks, so the PHY needs
+none of the lane rows. They show where the lane branches and the RX trees
+sit against the clock pins.
+
+Lane timing at the pins
+-----------------------
+
+Worst margin of each lane against its window in signoff-5, from ``make
+lane-summary`` (see *Kirkwall-SIL lane summary*). The late side is the
+setup check and the early side the hold check, with the 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Path
+     - Late, SS (ps)
+     - Early, SS (ps)
+     - Late, FF (ps)
+     - Early, FF (ps)
+   * - A
+     - TX
+     - 50.2
+     - 45.9
+     - 47.7
+     - 70.3
+   * - A
+     - RX
+     - 267.7
+     - 61.5
+     - 284.0
+     - 118.2
+   * - B
+     - TX
+     - 49.7
+     - 42.3
+     - 47.5
+     - 68.3
+   * - B
+     - RX
+     - 256.8
+     - 81.5
+     - 261.7
+     - 149.5
 
 Scan
 ----
@@ -99,7 +404,7 @@ Bring-up
 --------
 
 1. Hold all four resets for at least their minimum lengths with every clock
-   running (interface note, Resets).
+   running and scan_en low (*Kirkwall-SIL interface*, Resets).
 2. Program the timing registers for the fitted DRAM, then write CTRL with
    PARAMS_VALID and both LANE_x_ON bits set. fab_req_ready rises once the
    core has taken the parameters and the quiet time has passed.
