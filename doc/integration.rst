@@ -223,6 +223,11 @@ Each placement must keep the following.
 - The block's extraction had nothing above M7 but its own straps. Wires
   that the chip routes over it add coupling that the signoff-5 margins do
   not include, so the chip's own timing must use its own extraction.
+- Hold inside the block is met by 6.2 ps at FF on a scan stitch and by
+  10.8 ps on the worst functional path (signoff-5, *Sign-off of the final
+  commit from a clean checkout*). The slews at the pins and the wires over
+  the block differ in the chip, so a flat run of the chip should confirm
+  hold inside each copy.
 - Only the R0 orientation was laid out and signed off. The flow places
   pins, macros and grid in one outline at the origin, and the abstract
   states no SYMMETRY. A mirrored copy moves its pins to the opposite edge
