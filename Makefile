@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/model_check.mk
 -include model/murphi/model.mk
 -include tools/equiv.mk
 -include tools/xcheck.mk
@@ -28,6 +29,7 @@ help:
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make scan-shift  shift a random stream through every chain of the final netlist"
 	@echo "make handoff     GDS, LEF, Liberty, netlists, SPEF and standalone SDC of the routed layout (build/handoff)"
+	@echo "make model-check the Liberty models against flat timing at SS and FF (build/model_check)"
 	@echo "make signoff     every level to GDS, then the whole sign-off run"
 
 # FUNCTION

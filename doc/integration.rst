@@ -63,9 +63,9 @@ GDS stay in build/handoff and are not committed.
      - SS, TT, FF
      - all
 
-The timing models leave out exceptions that name -through or -to points,
-which are the TX multicycle pair and the crossing bounds, so their TX and
-crossing arcs have not yet been compared with flat timing.
+The timing models are compared with flat timing of the routed block by
+``make model-check``. What the chip must add to them, and where they differ
+from flat timing, is listed under *Timing models against flat timing* below.
 
 Outline and pins
 ----------------
@@ -445,3 +445,105 @@ Reset behaviour seen by the chip
   set. Reads not yet granted are served afterwards.
 - A cfg reset stops all grants until software writes CTRL with
   PARAMS_VALID set again.
+
+Timing models against flat timing
+---------------------------------
+
+``make model-check`` times each Liberty model (SS and FF) and the routed
+netlist with the views' own SPEF under one set of comparison constraints,
+and compares the worst slack of every port of the fabric, command, register
+and lane groups: setup and hold for an input, clock to output (max and min)
+for an output, tx_clk_a and tx_clk_b included. The constraints are derived
+from kirkwall_func.sdc with the same clocks, uncertainty, loads and port
+budgets, but the budgets count from the clock ports, because the model
+cannot name the register clock pin that the standalone file uses. Both
+sides keep the TX multicycle pair and the reset bounds, and neither has a
+driving cell. The check fails on any difference above 5 ps that the table
+below does not explain, on a row that matches nothing, and on a port that
+either side leaves untimed, unless neither side times it and a row says
+why.
+
+What the chip must apply with the models:
+
+- The derates. The setup and hold arcs of the models already hold the 5%
+  OCV derate, and the clock-to-output arcs (tx_clk_a and tx_clk_b too) do
+  not. The chip applies 5% to the block's cell delays only
+  (``set_timing_derate -cell_delay -early 0.95`` and ``-late 1.05``). The
+  outputs then agree with flat timing within 1 ps. Without it they read 11
+  to 31 ps optimistic at SS and 6 to 17 ps at FF.
+- The TX multicycle pair. The model writer leaves out exceptions that name
+  -through or -to points. The pair is a check at the TX pins, not an arc,
+  so the models are not changed by it, but the chip must apply it again to
+  the block's tx_a and tx_b pins, so that each word is checked against the
+  falling edge of tx_clk_x that comes from the same core_clk edge
+  (*Kirkwall-SIL interface*, Commands and write data on the lanes).
+  Without it, setup compares each word with the next falling edge and
+  passes any offset.
+- The TX window from flat timing. The model reads the window 15 to 33 ps
+  tighter than flat timing (table below), so the lane summary's figures
+  stand for the lanes.
+- Nothing for the crossing bounds. They run between registers inside the
+  block, and no port path passes through them.
+- The reset bounds name only -from points, so the writer keeps them, as
+  setup arcs against each reset's clock. Those arcs net out the clock
+  insertion at the first synchronizer stage, so a chip that bounds the
+  reset pins with ``-ignore_clock_latency`` reads 79 to 184 ps more slack
+  at SS than flat timing (rst_core_n: 863 ps against 679 ps). The reset
+  pins are not in the compared groups.
+
+The views are written from the router's own extraction, which gives the
+vias no resistance. Sign-off's extraction does, and against sign-off's SPEF
+(``make model-check MODEL_CHECK_SPEF=build/signoff/kirkwall/parasitics/%.spef``)
+the model differs from flat timing by -21 to +17 ps at SS and by -10 to
++9 ps at FF on the command, fabric and register ports. The optimistic side
+is the hold of the fabric inputs (fab_wdata). That run fails, with 431
+unexplained checks at SS and 112 at FF, until the views are written from
+sign-off's extraction.
+
+The differences below are the slack of the model less the flat slack, from
+the views of run signoff-5, so a negative figure is a pessimistic model.
+The slacks themselves are not sign-off figures, because the budgets count
+from the clock ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - Corner
+     - Difference (ps)
+     - Reason
+   * - ``tx_a_*`` ``tx_b_*``
+     - max, min
+     - SS
+     - -33 to -23
+     - The model holds the lane words and the forwarded clock as separate
+       arcs from core_clk, so the chip cannot remove the pessimism of their
+       common clock path up to the lane clock branch. Flat timing removes
+       24 to 32 ps of it.
+   * - ``tx_a_*`` ``tx_b_*``
+     - max, min
+     - FF
+     - -20 to -15
+     - As at SS.
+   * - ``reg_wdata[0]``
+     - hold
+     - SS, FF
+     - -19 to -8
+     - The model writer takes the early delay of the AO332x1 gate in front
+       of the same-bank interval register 15 ps shorter than flat timing
+       does at SS.
+   * - ``reg_req`` ``reg_write`` ``reg_addr[15:4]`` ``reg_wdata[3]``
+     - setup
+     - SS
+     - -7 to -5
+     - The model writer takes the late delay of the AO332x1 gates of the
+       read-data select about 6 ps longer than flat timing does.
+   * - ``fab_req_addr[47:37]`` ``fab_req_addr[5:0]`` ``reg_addr[1:0]``
+       ``reg_wdata[31:8]``
+     - untimed
+     - SS, FF
+     - none
+     - The interface ignores these bits (no writable register is wider
+       than 8 bits), so they reach no register and neither side times
+       them.
