@@ -10,8 +10,6 @@ foreach lib [concat $::env(HANDOFF_LIBS) $::env(FLOW_MACRO_LIBS)] {
 
 # DESIGN AND WIRES
 read_db $::env(FLOW_BUILD)/fill.odb
-extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
-write_spef $::env(HANDOFF_DIR)/$::env(FLOW_TOP)_$corner.spef
 read_spef $::env(HANDOFF_DIR)/$::env(FLOW_TOP)_$corner.spef
 
 # TIMING MODEL
