@@ -176,6 +176,9 @@ signoff:
 	status=0; \
 	$(MAKE) xcheck slvt-share scan-shift bench-sim-netlist flow-gate-routed floorplan-check || status=1; \
 	$(MAKE) equiv EQUIV_STAGE=fill || status=1; \
+	$(MAKE) handoff-sdc-check-selftest || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) clock-report lane-summary port-insertion path-classes scan-enable CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
+	$(MAKE) clock-report lane-summary port-insertion port-insertion-selftest path-classes scan-enable \
+	  CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
+	$(MAKE) model-check model-check-selftest MODEL_CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/%.spef || status=1; \
 	exit $$status

@@ -57,7 +57,7 @@ GDS stay in build/handoff and are not committed.
      - SS, TT, FF
      - func
    * - kirkwall_SS.spef, kirkwall_TT.spef, kirkwall_FF.spef
-     - the flow's own extraction
+     - OpenROAD's extraction of the final DEF, equal to the sign-off run's
      - make handoff
      - no
      - SS, TT, FF
@@ -450,7 +450,7 @@ Timing models against flat timing
 ---------------------------------
 
 ``make model-check`` times each Liberty model (SS and FF) and the routed
-netlist with the views' own SPEF under one set of comparison constraints,
+netlist with the views' SPEF under one set of comparison constraints,
 and compares the worst slack of every port of the fabric, command, register
 and lane groups: setup and hold for an input, clock to output (max and min)
 for an output, tx_clk_a and tx_clk_b included. The constraints are derived
@@ -491,17 +491,19 @@ What the chip must apply with the models:
   at SS than flat timing (rst_core_n: 863 ps against 679 ps). The reset
   pins are not in the compared groups.
 
-The views are written from the router's own extraction, which gives the
-vias no resistance. Sign-off's extraction does, and against sign-off's SPEF
-(``make model-check MODEL_CHECK_SPEF=build/signoff/kirkwall/parasitics/%.spef``)
-the model differs from flat timing by -21 to +17 ps at SS and by -10 to
-+9 ps at FF on the command, fabric and register ports. The optimistic side
-is the hold of the fabric inputs (fab_wdata). That run fails, with 431
-unexplained checks at SS and 112 at FF, until the views are written from
-sign-off's extraction.
+The SPEF views are OpenROAD's extraction of the final DEF with the
+platform's rules and via resistances, and on route-6 they equal the SPEF
+that the sign-off command extracted apart from the date line. The router's
+own extraction of the same layout gives 8% more wire capacitance (165.8
+against 153.4 pF), and models written from it differed from flat timing on
+the sign-off wires by -21 to +17 ps at SS, the optimistic side being the
+hold of the fabric write data. The views are therefore written from
+OpenROAD's extraction, and ``make signoff`` runs the check against the
+sign-off run's own SPEF.
 
 The differences below are the slack of the model less the flat slack, from
-the views of run signoff-5, so a negative figure is a pessimistic model.
+the views of the route-6 layout (signoff-5) written from OpenROAD's
+extraction, so a negative figure is a pessimistic model.
 The slacks themselves are not sign-off figures, because the budgets count
 from the clock ports.
 
