@@ -4,9 +4,10 @@ Kirkwall-SIL integration notes
 Kirkwall-SIL is one flat hardened block, one for each memory channel. These
 notes are for the chip that places twelve of them and for the PHY and
 fabric around each. Port timing and protocols are in *Kirkwall-SIL
-interface*. Every figure here comes from the layout of run signoff-5
-(route-6, ``make signoff`` from a clean checkout of commit 4cdeb07) and the
-wires that the sign-off command extracted in that run.
+interface*. Every figure here comes from run release-1, the sign-off of
+release 1.0 (``make signoff`` with ``--release`` from a clean checkout of
+commit 7580d43, layout route-6), and from the wires that the sign-off
+command extracted in that run.
 
 Views
 -----
@@ -172,7 +173,7 @@ cross a strap of the other net.
 The static IR drop limit of the specification is 2% on each rail for the
 chip and the block together, since their drops add. Sign-off feeds each net
 at the block pins on their highest layer, because the sign-off
-configuration names no power sources. In signoff-5 it held each of the
+configuration names no power sources. In release-1 it held each of the
 seven M9 straps of each net at the ideal supply (0.70 V at TT) over its
 whole length, at 112.8 mW on the workload. The block's share and what is
 left for the chip are:
@@ -181,7 +182,7 @@ left for the chip are:
    :header-rows: 1
 
    * - Rail
-     - Block, signoff-5
+     - Block, release-1
      - Worst point in the block
      - Left for the chip's grid
    * - VDD
@@ -221,11 +222,11 @@ Each placement must keep the following.
   each 9.2 um gap between straps leaves 7.2 um, about 90 tracks at the
   0.08 um pitch.
 - The block's extraction had nothing above M7 but its own straps. Wires
-  that the chip routes over it add coupling that the signoff-5 margins do
+  that the chip routes over it add coupling that the release-1 margins do
   not include, so the chip's own timing must use its own extraction.
 - Hold inside the block is met by 6.2 ps at FF on a scan stitch and by
-  10.8 ps on the worst functional path (signoff-5, *Sign-off of the final
-  commit from a clean checkout*). The slews at the pins and the wires over
+  10.8 ps on the worst functional path (release-1, *Release 1.0
+  sign-off*). The slews at the pins and the wires over
   the block differ in the chip, so a flat run of the chip should confirm
   hold inside each copy.
 - Only the R0 orientation was laid out and signed off. The flow places
@@ -255,7 +256,7 @@ Clock insertion at the port registers
 The table gives the clock arrival at the clock pins of the registers that
 paths from a port group's inputs end at, or that paths to its outputs start
 from. Clocks are propagated from their clock port through the block's tree,
-with the wires extracted in signoff-5 and without derates (rising edge,
+with the wires extracted in release-1 and without derates (rising edge,
 late arrival). ``make port-insertion`` writes these figures, and ``make
 signoff`` runs it after the sign-off command. It fails when a group finds
 no register or a clock pin has no extracted wire.
@@ -347,7 +348,7 @@ sit against the clock pins.
 Lane timing at the pins
 -----------------------
 
-Worst margin of each lane against its window in signoff-5, from ``make
+Worst margin of each lane against its window in release-1, from ``make
 lane-summary`` (see *Kirkwall-SIL lane summary*). The late side is the
 setup check and the early side the hold check, with the 5% derates.
 
@@ -400,7 +401,7 @@ is timed in the shift mode as an input with the same 5 ns budget against
 each chain clock, so the tester may switch it up to 5 ns before the next
 rising edge of the shift clocks, and that edge can be the capture edge. No
 extra settle cycles are needed at 100 MHz. Its tree reaches the latest
-enable 1.75 ns after the pin at SS (run signoff-5), so a tester that
+enable 1.75 ns after the pin at SS (run release-1), so a tester that
 captures at a shorter period must leave scan_en that long, plus the flop's
 setup time, before the capture edge. Capture at the functional period is
 not a mode of this block and is not timed.
@@ -502,7 +503,7 @@ OpenROAD's extraction, and ``make signoff`` runs the check against the
 sign-off run's own SPEF.
 
 The differences below are the slack of the model less the flat slack, from
-the views of the route-6 layout (signoff-5) written from OpenROAD's
+the views of the route-6 layout (release-1) written from OpenROAD's
 extraction, so a negative figure is a pessimistic model.
 The slacks themselves are not sign-off figures, because the budgets count
 from the clock ports.

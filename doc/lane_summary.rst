@@ -20,8 +20,9 @@ is the setup check and the early side the hold check.
 Worst margins
 -------------
 
-Run signoff-5: layout route-6, rebuilt by ``make signoff`` from a clean
-checkout of commit 4cdeb07, timed by ``make lane-summary`` on the wires
+Run release-1, the sign-off of release 1.0: layout route-6, rebuilt by
+``make signoff`` with ``--release`` from a clean checkout of commit
+7580d43, timed by ``make lane-summary`` on the wires
 that the sign-off command extracted in that run. SS is 0.63 V and 100 C,
 FF is 0.77 V and 0 C. Margins are in ps, and the worst pins or flops are
 those at SS.
@@ -50,7 +51,7 @@ Lane clocks
 -----------
 
 Every lane tree meets the specification's 60 ps of skew and 380 ps of
-insertion in signoff-5 (``make clock-report``). On the same extraction,
+insertion in release-1 (``make clock-report``). On the same extraction,
 ``make port-insertion`` finds a spread of 2.9 ps (lane A) and 6.8 ps
 (lane B) across the launch flops at SS, and 9.0 ps and 10.8 ps across the
 capture flops. The clock arrival at these flops is given with the port

@@ -153,6 +153,17 @@ and macros. Commits are those of the RTL and flow that the run used.
      - 0 router, drc passed
      - 15,782
      - *Sign-off of the final commit from a clean checkout*
+   * - release-1
+     - 7580d43
+     - release 1.0: GDS and hand-off views from a clean checkout, whole sign-off run with --release, SIGNOFF PASS
+     - 76,410 synthesized, 96,908 routed
+     - +0.038 (sign-off)
+     - 0.0
+     - +0.006 (sign-off)
+     - 0
+     - 0 router, drc passed
+     - 15,782
+     - *Release 1.0 sign-off*
 
 Pictures
 --------
