@@ -21,7 +21,12 @@ the sign-off command's start, with ``SIGNOFF ERROR: CI and releases compare
 figures with the record; write it in a run of your own``. The command
 takes the two flags only in separate runs. The record that release-1
 compared with is runs/signoff.csv as signoff-5 wrote it (whole run, same
-layout, same sign-off version 1.6d), and no new record was written.
+layout, same sign-off version 1.6d). A run of its own then wrote the
+record from the release commit: ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=6`` from another clean checkout of v1.0 (run record-1,
+112 minutes, exit 0: SIGNOFF PASS, 29 passed, record not applicable since
+it wrote the 17 figures, and every own check passed). The file it wrote equals the committed runs/signoff.csv byte for
+byte, so the record on main is that of release 1.0.
 
 Sign-off command
 ----------------

@@ -164,6 +164,17 @@ and macros. Commits are those of the RTL and flow that the run used.
      - 0 router, drc passed
      - 15,782
      - *Release 1.0 sign-off*
+   * - record-1
+     - 7580d43
+     - GDS from a clean checkout, whole sign-off run with --record, SIGNOFF PASS; wrote runs/signoff.csv unchanged
+     - 76,410 synthesized, 96,908 routed
+     - +0.038 (sign-off)
+     - 0.0
+     - +0.006 (sign-off)
+     - 0
+     - 0 router, drc passed
+     - 15,782
+     - *Release 1.0 sign-off*
 
 Pictures
 --------
