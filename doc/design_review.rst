@@ -98,6 +98,61 @@ stage, and its result is entered once that run exists.
      - The core stops pops and marks outstanding sectors lost before it acknowledges, the lane clears its write pointer only after the acknowledge, and the core resumes only once the reset has ended and the pointers agree.
      - bench lane-reset run with the FIFO empty and a read waiting for its second sector
 
+Release 1.1 change
+------------------
+
+The plan of the release 1.1 change (tx_x_valid defined from reset, as a
+functional ECO) was read against the specification before the RTL patch,
+by working cases edge by edge through the plan and small simulations of the
+patched RTL and of a gate-level copy of the launch strip. Edges count
+rising core_clk edges after rst_core_n falls. Where a row changes an
+earlier one, the earlier row stands for release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - At power-up with rst_cfg_n asserted after rst_core_n rises, the lane clock gate's enable (the synchronized LANE_x_ON bit) is unknown, so the launch flops never see a clean edge. A gate-level run of release 1.0 shows tx_x_valid unknown until the lane bit is known (edge 121 in that run, 54 edges after the reset ended), and in silicon it may hold a 1 that a PHY out of reset takes as write data.
+     - high
+     - The lane clock gate also passes the clock while core_refuse is high, and tx_valid is cleared by core_refuse, so it is 0 from edge 3 whatever CTRL holds.
+     - bench run resets (tx_x_valid checks at power-up with the cfg reset late, and with the lane bits clear), on the RTL and on both netlists from four starting states; the release 1.0 RTL fails it
+   * - ECO-2
+     - tx_x_valid low from edge 3 cuts the data of the write commands already on cmd_x, from the second edge before the fall, and grants still leave until edge 4, so up to seven write commands a lane reach the PHY without data, against DR-6.
+     - medium
+     - No circuit keeps that data and still defines tx_x_valid from edge 3 at power-up, because nothing defined from edge 3 can carry state from before the reset. The interface now says which write commands around a core reset carry no data, and that the PHY drops a write whose data slot has tx_x_valid low.
+     - bench runs reset_core and registers, whose DRAM model expects no data for those commands
+   * - ECO-3
+     - The release 1.0 bench expects the data of every commanded write after a core reset, so runs reset_core and registers fail on the patched RTL (for example, tx_b_valid expected 1 for the write commanded in cycle 816).
+     - medium
+     - The testbench patch changes those expectations to the new interface text, and the RTL patch corrects the comment on the delayed TX reset.
+     - every bench run on the patched RTL and both netlists
+   * - ECO-4
+     - cmd_x_valid is unknown after edges 3 and 4 at power-up and defined from edge 5, although the interface gives edge 3, because the command stage is cleared by the delayed TX reset and its input by the core reset at edge 4.
+     - medium
+     - Not changed in release 1.1, which changes no other port, and whose cells stay beside the lanes. The interface now gives edge 5 for cmd_x_valid. Clearing the command stage with core_refuse is left open.
+     - open; a four-state check of cmd_x_valid from edge 5 is listed as a miss to add
+   * - ECO-5
+     - A plain flop for the delayed lane bit cannot be loaded by scan, so in capture the lane clock gate's enable is untestable.
+     - low
+     - The delayed lane bit is a scan flop, stitched into the nearest core_clk chain link.
+     - make scan-shift on the ECO netlist
+   * - ECO-6
+     - A fall of rst_core_n inside the synchronizer's setup window at edge 1 can resolve one edge late, so "from edge 3" becomes edge 4.
+     - low
+     - The interface counts edges from the first edge that samples the fall, as for every other port.
+     - none in simulation, it is a statement of the interface
+   * - ECO-7
+     - After a core reset that ends before rst_cfg_n has ever asserted, the lane clock gate's enable is unknown again, so tx_clk_x may run or stop.
+     - low
+     - The interface states tx_clk_x as undefined after such a reset until the cfg reset's lane bits have crossed, while tx_x_valid stays 0 because its clear still holds the launch flop's input at 0.
+     - bench run resets, with the cfg reset after the core reset
+
 Points raised and not worked to a failing case:
 
 - The valid and rank bits of a lane word are outside the beat parity. The
