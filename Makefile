@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/model_check.mk
+include eco/eco.mk
 -include model/murphi/model.mk
 -include tools/equiv.mk
 -include tools/xcheck.mk
