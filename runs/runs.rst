@@ -192,5 +192,8 @@ final commit rebuilt unchanged. They are made by ``make unit_picture``,
 - congestion.png: gcell usage of a global route of route-6's global-route
   database in OpenROAD with the flow's layer settings (1.078 m of
   wire and no overflow, against 1.094 m and no overflow in the flow's own
-  global route), in 10% steps. It is fullest over the SRAM columns, where
-  M1 to M4 are blocked, and in the gaps between the SRAMs.
+  global route), in 10% steps. Gcells over the SRAMs are drawn grey,
+  apart from the scale: the macros block M1 to M4 there, so those gcells
+  read 90 to 100% of a small capacity, which is not routing demand. Outside
+  the SRAMs, 0.5% of the gcells are at 90% or more, in the gaps between the
+  SRAMs of each column.
