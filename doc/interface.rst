@@ -460,9 +460,15 @@ Writing CTRL with PARAMS_VALID set sends every timing register to the core,
 which takes them in one step and then sets STATUS bit 0. Until then the core
 grants nothing and holds fab_req_ready low. Timing registers written while
 PARAMS_VALID is set reach the core only when CTRL is written again with
-PARAMS_VALID set. A lane whose LANE_x_ON bit is clear has its lane clock
-gated off, so tx_clk_x stops and tx_x holds its last word; that lane's
-scheduler grants nothing.
+PARAMS_VALID set. A lane whose LANE_x_ON bit is clear grants nothing, and
+its lane clock stops one core_clk cycle after the bit is seen clear in the
+core. In that last cycle tx_x_valid goes low, so it is low while the lane is
+off, and tx_clk_x then stops high with tx_x_data, tx_x_parity and tx_x_rank
+holding undefined values. A write whose data is due after the bit has
+crossed into the core is not sent, so software clears a lane bit only when
+its subchannel has no writes in flight. From the tenth core_clk edge after
+reg_ack of the CTRL write that clears the bit, tx_x_valid is low until the
+bit is set again.
 
 The counters live in the core. A read of 0x0030 to 0x003C waits for the
 value to cross from the core, so its acknowledge comes within 10 cfg_clk
@@ -488,21 +494,34 @@ is in reset from the third edge, and the ports accept transfers again from
 the fourth edge after the pin rises. Every clock
 must run during a reset. Lengths are counted at the pin.
 
-At power-up the outputs are undefined until the reset has acted. The
-request, write-data and command ports hold their reset values from the
-third core_clk edge after rst_core_n falls, and the return port
-(fab_rdata_valid and the lines with it) from the fourth, because its
-register is cleared by the reset that the third edge asserts.
+Edges below are rising core_clk edges counted from the first edge that
+samples the fall of rst_core_n as low (edge 1). A fall inside that edge's
+setup window may be sampled one edge later, and every count then moves by
+one.
 
-The TX lanes (tx_x_valid and tx_clk_x) are defined from the eleventh
-core_clk edge after rst_core_n falls, and no earlier than the fourth
-core_clk edge after the fourth cfg_clk edge with rst_cfg_n low. Their
-launch flops are clocked through the lane clock gate, whose enable is the
-lane bit of CTRL. The cfg reset sets that bit on its fourth cfg_clk edge,
-and the bit then takes two core_clk edges to cross and one more to pass
-the gate, with one edge allowed for the synchronizer. Until then the lane
-clock may be stopped, so the PHY must ignore the TX lanes while the block
-is held in reset at power-up.
+At power-up the outputs are undefined until the reset has acted. The
+request and write-data ports hold their reset values from edge 3, the
+command port (cmd_x_valid) from edge 5, and the return port
+(fab_rdata_valid and the lines with it) from edge 4, because its register
+is cleared by the reset that edge 3 asserts. cmd_x_valid comes from a
+stage that the delayed TX reset clears, fed by grants that the core reset
+stops at edge 4, so it is unknown after edges 3 and 4.
+
+tx_x_valid is low from edge 3, whatever CTRL holds and whenever rst_cfg_n
+asserts, and stays low until the first write data after the reset is due.
+The lane clock gate passes core_clk while the core refuses transfers, from
+edge 3 until the fourth edge after rst_core_n rises, and the launch flop of
+tx_x_valid is cleared in that window, so tx_clk_x runs there whatever
+LANE_x_ON holds. tx_clk_x is undefined before edge 3. After a core reset
+that ends before rst_cfg_n has ever asserted, the lane bits are unknown, so
+tx_clk_x may run or stop until the cfg reset's lane bits have crossed,
+while tx_x_valid stays low. tx_x_data, tx_x_parity and tx_x_rank are
+undefined while tx_x_valid is low.
+
+Release 1.0 defined tx_x_valid and tx_clk_x only from the eleventh edge,
+and no earlier than the fourth core_clk edge after the fourth cfg_clk edge
+with rst_cfg_n low, because its lane clock gate followed the lane bit
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -512,7 +531,7 @@ is held in reset at power-up.
      - What a reset of this domain alone does
    * - rst_core_n
      - 64 core_clk cycles
-     - discards every queued request and every line in the write and return buffers; accepted requests that have not returned get no response; commands already granted still reach cmd_x and their data still reaches tx_x on time (a read command granted just before the reset may still appear, and its data is dropped); clears the crossing FIFOs and DROP and PARITY counters; clears the core's copy of the parameters, which the register file sends again unasked
+     - discards every queued request and every line in the write and return buffers; accepted requests that have not returned get no response; commands granted before the core logic enters reset still reach cmd_x, the last at edge 4, but tx_x_valid is low from edge 3, so a write command that edge -2 or a later edge puts on cmd_x (edge 0 being the last edge before the fall) has no data on tx_x, and the PHY must not write that burst (a read command granted just before the reset may still appear, and its data is dropped); clears the crossing FIFOs and DROP and PARITY counters; clears the core's copy of the parameters, which the register file sends again unasked
    * - rst_rx_a_n, rst_rx_b_n
      - 32 rx_clk_x cycles
      - clears the lane's capture stage and crossing FIFO; every read of that subchannel with a sector outstanding on the lane, or with one sector granted and the other still queued, returns with fab_rdata_error; reads not yet granted stay queued
@@ -538,9 +557,9 @@ length beyond its minimum.
 During a reset of a domain, every port behind it refuses transfers:
 fab_req_ready and fab_wdata_ready are low from the edge before the core
 logic enters reset until the edge after the quiet time begins,
-fab_rdata_valid is low, cmd_x_valid and tx_x_valid are low once the
-commands granted before the reset have left, and reg_ack stays low during a
-cfg reset. A register request may be made in the first cfg_clk cycle after
+fab_rdata_valid is low, cmd_x_valid is low once the commands granted
+before the reset have left, tx_x_valid is low from edge 3, and reg_ack
+stays low during a cfg reset. A register request may be made in the first cfg_clk cycle after
 a reset ends.
 
 Scan
