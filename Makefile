@@ -13,14 +13,14 @@ include eco/eco.mk
 -include tools/bench_sim.mk
 
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG = signoff/kirkwall.toml
+SIGNOFF_CONFIG = signoff/kirkwall_eco.toml
 SIGNOFF_JOBS ?= 4
 PYTHON ?= python3
 PLATFORM_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 .PHONY: help ci selftests function early floorplan-check floorplan-check-selftest flow-gate flow-gate-selftest \
   slvt-share slvt-share-selftest clock-report lane-summary port-insertion port-insertion-selftest \
-  path-classes scan-enable signoff
+  path-classes scan-enable signoff signoff-1.0
 
 help:
 	@echo "make ci          what CI runs: function checks, the flow, the early check, the floorplan check, equivalence"
@@ -31,15 +31,19 @@ help:
 	@echo "make scan-shift  shift a random stream through every chain of the final netlist"
 	@echo "make handoff     GDS, LEF, Liberty, netlists, SPEF and standalone SDC of the routed layout (build/handoff)"
 	@echo "make model-check the Liberty models against flat timing at SS and FF (build/model_check)"
-	@echo "make signoff     every level to GDS, then the whole sign-off run"
+	@echo "make eco-layout  the release 1.1 ECO on the routed 1.0 layout (build/eco/layout); eco-gds adds its GDS"
+	@echo "make eco-source  the patched copy of the sources (build/eco/source) and its description"
+	@echo "make signoff     the 1.0 layout, the ECO on it, then the whole sign-off run of release 1.1"
+	@echo "make signoff-1.0 the whole sign-off run of the 1.0 layout with its own configuration"
 
 # FUNCTION
-function:
+function: eco-source
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # EARLY
+# The placement is that of the 1.0 flow, which the ECO starts from.
 early: $(PLACE_DB)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/place.def --out build/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_1_0) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/place.def --out build/signoff/early
 
 # FLOORPLAN AND SCAN TARGETS
 # Utilization is the area of the logic cells and macros over the core, on the
@@ -148,38 +152,71 @@ selftests: | build
 	$(MAKE) xcheck-selftest
 
 ci: | build
+	$(MAKE) eco-source
 	$(MAKE) function
-	$(MAKE) bench-sim
+	$(MAKE) bench-sim DESIGN_JSON=$(ECO_DESIGN_JSON)
 	$(MAKE) selftests
 	$(MAKE) place
 	$(MAKE) early
-	$(MAKE) xcheck
 	$(MAKE) gds
 	$(MAKE) floorplan-check
-	$(MAKE) scan-shift
-	$(MAKE) scan-shift-selftest
 	$(MAKE) flow-gate-routed
-	$(MAKE) slvt-share
-	$(MAKE) equiv EQUIV_STAGE=fill
+	$(MAKE) eco-gds eco-synth
+	$(ECO_SYNTH_CHECK) xcheck
+	$(ECO_LAYOUT_CHECK) floorplan-check
+	$(ECO_LAYOUT_CHECK) scan-shift
+	$(ECO_LAYOUT_CHECK) scan-shift-selftest
+	$(ECO_LAYOUT_CHECK) flow-gate-routed
+	$(ECO_LAYOUT_CHECK) slvt-share
+	$(ECO_LAYOUT_CHECK) equiv EQUIV_STAGE=fill
 
 build:
 	mkdir -p build
 
 # SIGN-OFF
-# The clock and lane reports read the wires that the sign-off run extracted.
-# Every step runs, and the target fails if any of them failed.
+# Release 1.1 is the ECO layout, so make signoff builds the 1.0 layout, then
+# the ECO on it, and judges the ECO layout with its own configuration. The
+# project's checks of a routed layout read the ECO folder, and the -o
+# options keep make from rebuilding that folder as a flow folder. The clock
+# and lane reports read the wires that the sign-off run extracted. Every
+# step runs, and the target fails if any of them failed.
 SIGNOFF_OUT = build/signoff/kirkwall
 SIGNOFF_FLAGS ?=
+ECO_LAYOUT_CHECK = $(MAKE) FLOW_BUILD=$(ECO_LAYOUT) DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
+  -o $(ECO_LAYOUT)/final.gds -o $(ECO_LAYOUT)/fill.odb -o $(ECO_SYNTH_NETLIST)
+ECO_SYNTH_CHECK = $(MAKE) FLOW_BUILD=$(ECO_SYNTH_BUILD) DESIGN_JSON=$(ECO_DESIGN_JSON) -o $(ECO_SYNTH_NETLIST)
 
 signoff:
+	$(MAKE) gds
+	$(MAKE) eco-gds eco-synth
+	$(MAKE) handoff HANDOFF_FLOW_BUILD=$(ECO_LAYOUT)
+	status=0; \
+	$(ECO_SYNTH_CHECK) xcheck || status=1; \
+	$(ECO_LAYOUT_CHECK) slvt-share scan-shift bench-sim-netlist flow-gate-routed floorplan-check || status=1; \
+	$(ECO_LAYOUT_CHECK) equiv EQUIV_STAGE=fill || status=1; \
+	$(MAKE) handoff-sdc-check-selftest HANDOFF_FLOW_BUILD=$(ECO_LAYOUT) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(ECO_LAYOUT_CHECK) clock-report lane-summary port-insertion port-insertion-selftest path-classes scan-enable \
+	  CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
+	$(MAKE) model-check model-check-selftest HANDOFF_FLOW_BUILD=$(ECO_LAYOUT) \
+	  MODEL_CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/%.spef || status=1; \
+	exit $$status
+
+# RELEASE 1.0
+# The released 1.0 layout keeps its own configuration and target. Its views
+# go to the same hand-off folder, so run it apart from make signoff.
+SIGNOFF_CONFIG_1_0 = signoff/kirkwall.toml
+SIGNOFF_OUT_1_0 = build/signoff/kirkwall_1_0
+
+signoff-1.0:
 	$(MAKE) gds
 	$(MAKE) handoff
 	status=0; \
 	$(MAKE) xcheck slvt-share scan-shift bench-sim-netlist flow-gate-routed floorplan-check || status=1; \
 	$(MAKE) equiv EQUIV_STAGE=fill || status=1; \
 	$(MAKE) handoff-sdc-check-selftest || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_1_0) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_1_0) || status=1; \
 	$(MAKE) clock-report lane-summary port-insertion port-insertion-selftest path-classes scan-enable \
-	  CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
-	$(MAKE) model-check model-check-selftest MODEL_CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/%.spef || status=1; \
+	  CHECK_SPEF=$(SIGNOFF_OUT_1_0)/parasitics/SS.spef || status=1; \
+	$(MAKE) model-check model-check-selftest MODEL_CHECK_SPEF=$(SIGNOFF_OUT_1_0)/parasitics/%.spef || status=1; \
 	exit $$status
