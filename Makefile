@@ -3,6 +3,8 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+# The hand-off views are those of the current release, the ECO layout.
+HANDOFF_FLOW_BUILD ?= build/eco/layout
 include flow/handoff.mk
 include flow/model_check.mk
 include eco/eco.mk
@@ -204,19 +206,21 @@ signoff:
 
 # RELEASE 1.0
 # The released 1.0 layout keeps its own configuration and target. Its views
-# go to the same hand-off folder, so run it apart from make signoff.
+# go to the same hand-off folder and are compared with those of views/1.0,
+# so run it apart from make signoff.
 SIGNOFF_CONFIG_1_0 = signoff/kirkwall.toml
 SIGNOFF_OUT_1_0 = build/signoff/kirkwall_1_0
 
 signoff-1.0:
 	$(MAKE) gds
-	$(MAKE) handoff
+	$(MAKE) handoff HANDOFF_FLOW_BUILD=$(FLOW_BUILD)
 	status=0; \
 	$(MAKE) xcheck slvt-share scan-shift bench-sim-netlist flow-gate-routed floorplan-check || status=1; \
 	$(MAKE) equiv EQUIV_STAGE=fill || status=1; \
-	$(MAKE) handoff-sdc-check-selftest || status=1; \
+	$(MAKE) handoff-sdc-check-selftest HANDOFF_FLOW_BUILD=$(FLOW_BUILD) || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_1_0) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_1_0) || status=1; \
 	$(MAKE) clock-report lane-summary port-insertion port-insertion-selftest path-classes scan-enable \
 	  CHECK_SPEF=$(SIGNOFF_OUT_1_0)/parasitics/SS.spef || status=1; \
-	$(MAKE) model-check model-check-selftest MODEL_CHECK_SPEF=$(SIGNOFF_OUT_1_0)/parasitics/%.spef || status=1; \
+	$(MAKE) model-check model-check-selftest HANDOFF_FLOW_BUILD=$(FLOW_BUILD) \
+	  MODEL_CHECK_SPEF=$(SIGNOFF_OUT_1_0)/parasitics/%.spef || status=1; \
 	exit $$status

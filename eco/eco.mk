@@ -53,6 +53,9 @@ $(ECO_FINAL_DEF): $(FILL_DB) $(ECO_LAYOUT)/eco.stamp
 	@$(FLOW_ENV) FLOW_BUILD=$(ECO_LAYOUT) ECO_START_DB=$(FILL_DB) ECO_START_SCAN_ORDER=$(FLOW_BUILD)/scan_chains.txt \
 	$(call run_logged,$(PNR_RUN) $(FLOW_SCRIPTS)/eco_lane_valid.tcl,$(ECO_LAYOUT)/eco.log)
 
+# The stage writes its database with the DEF.
+$(ECO_FILL_DB): $(ECO_FINAL_DEF) ;
+
 $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) $(FLOW_BUILD)/gds.stamp
 	@echo "GDS: $(ECO_LAYOUT)/gds.log"
 	@GDS_DEF=$(ECO_FINAL_DEF) GDS_OUTPUT=$@ GDS_TECH=$(GDS_TECH) GDS_CELLS="$(CELL_GDS)" \
@@ -64,3 +67,15 @@ $(ECO_FINAL_PICTURE): $(ECO_FINAL_DEF) $(FLOW_BUILD)/picture.stamp
 	@FLOW_DEF=$(ECO_FINAL_DEF) FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.5 FLOW_TECH_LEF=$(TECH_LEF) \
 	FLOW_CELL_LEFS="$(CELL_LEFS)" FLOW_MACRO_LEFS="$(MACRO_LEFS)" \
 	$(call run_logged,$(PICTURE_RUN) $(FLOW_SCRIPTS)/picture.tcl,$(ECO_LAYOUT)/final_picture.log)
+
+# The added cells are marked on the die over the start cells.
+ECO_CELL_PICTURE = $(ECO_LAYOUT)/eco_cells.png
+
+.PHONY: eco-cell-picture
+eco-cell-picture: $(ECO_CELL_PICTURE)
+
+$(ECO_CELL_PICTURE): $(ECO_FINAL_DEF) $(FLOW_SCRIPTS)/eco_picture.py $(FLOW_SCRIPTS)/picture_view.py
+	@echo "Picture: $(ECO_LAYOUT)/eco_picture.log"
+	@ECO_START_DEF=$(FLOW_BUILD)/final.def FLOW_DEF=$(ECO_FINAL_DEF) FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.27 \
+	FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEFS="$(CELL_LEFS)" FLOW_MACRO_LEFS="$(MACRO_LEFS)" \
+	$(call run_logged,$(GDS_MERGE_RUN) $(FLOW_SCRIPTS)/eco_picture.py,$(ECO_LAYOUT)/eco_picture.log)
