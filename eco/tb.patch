@@ -21,7 +21,7 @@ index ef3e9d8..0ce8228 100644
  
    // BANK TIMING OF ONE PSEUDO-RANK
 diff --git a/tb/kirkwall_tb.sv b/tb/kirkwall_tb.sv
-index ea89a61..1dba2e2 100644
+index ea89a61..b109152 100644
 --- a/tb/kirkwall_tb.sv
 +++ b/tb/kirkwall_tb.sv
 @@ -124,6 +124,13 @@ module kirkwall_tb;
@@ -423,19 +423,138 @@ index ea89a61..1dba2e2 100644
    endtask
  
    task automatic cfg_reset_rise();
-@@ -1492,7 +1679,10 @@ module kirkwall_tb;
-       "workload":     run_workload();
-       "latency":      run_latency();
-       "mixed":        run_mixed();
+@@ -1487,23 +1674,115 @@ module kirkwall_tb;
+     endcase
+   endtask
+ 
+-  task automatic run_test();
+-    case (test_name)
+-      "workload":     run_workload();
+-      "latency":      run_latency();
+-      "mixed":        run_mixed();
 -      "resets":       run_resets();
-+      "resets": begin
-+        run_tx_reset_defined();
-+        run_resets();
-+      end
-       "reset_core":   run_reset_core();
-       "reset_lane":   run_reset_lane();
-       "backpressure": run_backpressure();
-@@ -2329,6 +2519,109 @@ module kirkwall_tb;
+-      "reset_core":   run_reset_core();
+-      "reset_lane":   run_reset_lane();
+-      "backpressure": run_backpressure();
+-      "timing":       run_timing();
+-      "age_order":    run_age_order();
+-      "registers":    run_registers();
+-      "errors":       run_errors();
+-      default:        fail("plusargs", {"unknown test ", test_name});
+-    endcase
++  // TEST PROCESSES
++  // Each test runs in a process of its own once the start is done. The
++  // compiled bench then holds each test's inlined tasks in a function of its
++  // own, not every test in one function, which took the C++ compiler over
++  // half an hour.
++  bit test_ready = 0;
++
++  task automatic finish_test();
++    wait_idle();
++    end_run();
+   endtask
+ 
++  initial begin : workload_process
++    wait (test_ready);
++    if (test_name == "workload") begin
++      run_workload();
++      finish_test();
++    end
++  end
++
++  initial begin : latency_process
++    wait (test_ready);
++    if (test_name == "latency") begin
++      run_latency();
++      finish_test();
++    end
++  end
++
++  initial begin : mixed_process
++    wait (test_ready);
++    if (test_name == "mixed") begin
++      run_mixed();
++      finish_test();
++    end
++  end
++
++  initial begin : resets_process
++    wait (test_ready);
++    if (test_name == "resets") begin
++      run_tx_reset_defined();
++      run_resets();
++      finish_test();
++    end
++  end
++
++  initial begin : reset_core_process
++    wait (test_ready);
++    if (test_name == "reset_core") begin
++      run_reset_core();
++      finish_test();
++    end
++  end
++
++  initial begin : reset_lane_process
++    wait (test_ready);
++    if (test_name == "reset_lane") begin
++      run_reset_lane();
++      finish_test();
++    end
++  end
++
++  initial begin : backpressure_process
++    wait (test_ready);
++    if (test_name == "backpressure") begin
++      run_backpressure();
++      finish_test();
++    end
++  end
++
++  initial begin : timing_process
++    wait (test_ready);
++    if (test_name == "timing") begin
++      run_timing();
++      finish_test();
++    end
++  end
++
++  initial begin : age_order_process
++    wait (test_ready);
++    if (test_name == "age_order") begin
++      run_age_order();
++      finish_test();
++    end
++  end
++
++  initial begin : registers_process
++    wait (test_ready);
++    if (test_name == "registers") begin
++      run_registers();
++      finish_test();
++    end
++  end
++
++  initial begin : errors_process
++    wait (test_ready);
++    if (test_name == "errors") begin
++      run_errors();
++      finish_test();
++    end
++  end
++
++  initial begin : unknown_test_process
++    wait (test_ready);
++    if (!(test_name inside {"workload", "latency", "mixed", "resets", "reset_core", "reset_lane", "backpressure", "timing", "age_order", "registers", "errors"})) begin
++      fail("plusargs", {"unknown test ", test_name});
++      end_run();
++    end
++  end
++
+   // TRAFFIC PATTERNS
+   logic [47:0] pool [$];
+ 
+@@ -2329,6 +2608,109 @@ module kirkwall_tb;
      check_counters();
    endtask
  
@@ -545,7 +664,7 @@ index ea89a61..1dba2e2 100644
    // START
    initial begin
      string text;
-@@ -2341,6 +2634,9 @@ module kirkwall_tb;
+@@ -2341,6 +2723,9 @@ module kirkwall_tb;
        random_state = mix(random_state ^ 64'(test_name[i]));
      reg_timing = reset_timing();
      core_timing = reset_timing();
@@ -555,7 +674,7 @@ index ea89a61..1dba2e2 100644
      for (int x = 0; x < 2; x++) begin
        lane_on[x] = 1;
        lane_change_cycle[x] = 0;
-@@ -2350,6 +2646,10 @@ module kirkwall_tb;
+@@ -2350,6 +2735,10 @@ module kirkwall_tb;
        lane_classify_pending[x] = 0;
        lane_quiet_from[x] = 0;
        lane_quiet_until[x] = 0;
@@ -566,13 +685,17 @@ index ea89a61..1dba2e2 100644
        last_read_command[x] = -1000;
        last_command[x] = -1000;
        hold_second_sector[x] = 0;
-@@ -2397,7 +2697,8 @@ module kirkwall_tb;
+@@ -2397,10 +2786,9 @@ module kirkwall_tb;
          end
        end
      join_none
 -    power_on();
+-    run_test();
+-    wait_idle();
+-    end_run();
 +    if (test_name != "resets")
 +      power_on();
-     run_test();
-     wait_idle();
-     end_run();
++    test_ready = 1;
+   end
+ 
+ endmodule
