@@ -16,7 +16,7 @@ include eco/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/kirkwall_eco.toml
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 PYTHON ?= python3
 PLATFORM_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
