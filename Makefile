@@ -153,17 +153,16 @@ selftests: | build
 	$(MAKE) slvt-share-selftest
 	$(MAKE) xcheck-selftest
 
+# The function checks, the early check and the 1.0 flow share no files, so
+# they run side by side, each with its own pinned thread count.
 ci: | build
 	$(MAKE) eco-source
-	$(MAKE) function
-	$(MAKE) bench-sim DESIGN_JSON=$(ECO_DESIGN_JSON)
 	$(MAKE) selftests
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) gds
+	$(MAKE) -j 3 --output-sync=target function early gds
+	$(MAKE) bench-sim DESIGN_JSON=$(ECO_DESIGN_JSON)
 	$(MAKE) floorplan-check
 	$(MAKE) flow-gate-routed
-	$(MAKE) eco-gds eco-synth
+	$(MAKE) -j 2 --output-sync=target eco-gds eco-synth
 	$(ECO_SYNTH_CHECK) xcheck
 	$(ECO_LAYOUT_CHECK) floorplan-check
 	$(ECO_LAYOUT_CHECK) scan-shift
