@@ -98,11 +98,18 @@ foreach lane {a b} {
   set scan_enable [pin_net $valid_flop SE]
   set valid_next [pin_net $valid_flop D]
 
+  # The lane bit's driver was sized for the clock gate alone, so the new
+  # loads hang on a buffer of their own beside the gate.
   lassign [$gate getLocation] x y
+  set lane_bit [add_net eco_${lane}_lane_on]
+  set cell [add_cell BUFx2_ASAP7_75t_R eco_${lane}_lane_on_buffer $x $y]
+  connect $cell A $lane_on
+  connect $cell Y $lane_bit
+
   set delayed_n [add_net eco_${lane}_lane_on_delayed_n]
   set flop [add_cell SDFHx1_ASAP7_75t_R u_tx_${lane}.lane_on_delayed\$_DFF_P_ $x $y]
   connect $flop CLK $core_clock
-  connect $flop D $lane_on
+  connect $flop D $lane_bit
   connect $flop SE $scan_enable
   connect $flop QN $delayed_n
   lappend chain_links $flop
@@ -115,7 +122,7 @@ foreach lane {a b} {
   connect $cell Y $held
   set cell [add_cell OR2x2_ASAP7_75t_R eco_${lane}_lane_clock_enable_or $x $y]
   connect $cell A $held
-  connect $cell B $lane_on
+  connect $cell B $lane_bit
   connect $cell Y $enable
   [$gate findITerm ENA] disconnect
   connect $gate ENA $enable
@@ -124,7 +131,7 @@ foreach lane {a b} {
   set valid_gated [add_net eco_${lane}_tx_valid_next]
   set cell [add_cell AND3x1_ASAP7_75t_R eco_${lane}_tx_valid_clear_and $x $y]
   connect $cell A $valid_next
-  connect $cell B $lane_on
+  connect $cell B $lane_bit
   connect $cell C $refuse_n
   connect $cell Y $valid_gated
   [$valid_flop findITerm D] disconnect
@@ -197,65 +204,113 @@ foreach {chain name} $order {
 }
 close $order_file
 
-# PLACEMENT
+# PLACEMENT AND ROUTING
 # Start cells are held firm while the new cells are legalized into the free
-# sites nearest to where they were put.
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && ![$inst isFixed]} {
-    $inst setPlacementStatus FIRM
+# sites nearest to where they were put, and repair may not resize or move a
+# start cell, so it can only add buffers. Hold is repaired only where it
+# misses the margin that the released layout was repaired to, because the
+# repair otherwise pads every narrow end.
+proc legalize_new_cells {start_cells} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && ![$inst isFixed]} {
+      $inst setPlacementStatus FIRM
+    }
   }
-}
-global_connect
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name]} {
-    $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
+  global_connect
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name]} {
+      $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
+    }
   }
+  check_placement
 }
-check_placement
 
-# REPAIR
-# Start cells may not be resized or moved, so repair can only add buffers.
-# Hold is repaired only where it misses the margin that the released layout
-# was repaired to, because the repair otherwise pads every narrow end.
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]]} {
-    $inst setDoNotTouch 1
+proc repair_new_nets {start_cells} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
   }
-}
-repair_design
-repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -skip_cell_moves
-}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && ![$inst isFixed]} {
-    $inst setPlacementStatus FIRM
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves
+  if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -skip_cell_moves
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name]} {
-    $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
-  }
-}
-check_placement
-
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]]} {
-    $inst setDoNotTouch 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      $inst setDoNotTouch 0
+    }
   }
 }
 
-# ROUTING
 # Nets with a new, moved or resized cell lose their wires and are routed
 # again. Every other wire stays as it is.
+proc route_changed_nets {start_cells} {
+  set block [ord::get_db_block]
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[dict exists $start_cells $name] && [lrange [dict get $start_cells $name] 0 1]
+        eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  detailed_route -output_drc $::env(FLOW_BUILD)/route_drc.rpt \
+    -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  return [dict size $touched]
+}
+
+proc electrical_violations {} {
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_RCX_RULES)
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+legalize_new_cells $start_cells
+repair_new_nets $start_cells
+legalize_new_cells $start_cells
+set rerouted [route_changed_nets $start_cells]
+
+# The new wires are only estimated until they are routed, so slew and load
+# are checked again on the extracted wires, and a second round repairs
+# what they show. The stage fails if a violation is still left.
+set electrical [electrical_violations]
+puts "Slew and capacitance violations after the first route: $electrical"
+if {$electrical > 0} {
+  report_check_types -max_slew -max_capacitance -violators
+  global_route -start_incremental
+  repair_new_nets $start_cells
+  legalize_new_cells $start_cells
+  set rerouted [route_changed_nets $start_cells]
+  set electrical [electrical_violations]
+  puts "Slew and capacitance violations after the second route: $electrical"
+}
+set violations [drt::detailed_route_num_drvs]
+check_antennas
+
 set added 0
 set moved 0
 set resized 0
-set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -269,20 +324,6 @@ foreach inst [$block getInsts] {
     puts "Moved: $name from [lindex [dict get $start_cells $name] 0] to [$inst getLocation]"
   } elseif {[lindex [dict get $start_cells $name] 1] ne $master} {
     incr resized
-  } else {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
   }
 }
 set removed 0
@@ -291,14 +332,7 @@ dict for {name place} $start_cells {
     incr removed
   }
 }
-puts "ECO cells added $added, moved $moved, resized $resized, removed $removed; nets rerouted [dict size $touched]"
-global_route -end_incremental
-
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $::env(FLOW_BUILD)/route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-set violations [drt::detailed_route_num_drvs]
-check_antennas
+puts "ECO cells added $added, moved $moved, resized $resized, removed $removed; nets rerouted $rerouted"
 
 set unrouted 0
 foreach net [$block getNets] {
@@ -310,6 +344,10 @@ foreach net [$block getNets] {
   }
 }
 puts "Router violations: $violations, unrouted nets: $unrouted"
+if {$electrical > 0} {
+  report_check_types -max_slew -max_capacitance -violators
+  error "Slew or capacitance violations left after the ECO: $electrical"
+}
 
 # FILL
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
@@ -358,5 +396,5 @@ set wire_length [format %.1f [expr {double($wire_length) / $dbu}]]
 # The stage takes the name of the last stage of the released flow, so the
 # checks of a routed layout read it as they read that one.
 write_metrics fill [dict create eco_cells_added $added eco_cells_moved $moved eco_cells_resized $resized \
-  eco_cells_removed $removed eco_nets_rerouted [dict size $touched] \
+  eco_cells_removed $removed eco_nets_rerouted $rerouted \
   router_violations $violations unrouted_nets $unrouted wire_length_um $wire_length]

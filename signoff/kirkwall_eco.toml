@@ -26,15 +26,16 @@ except = ["u_tx_a.lane_on_delayed$_DFF_P_", "u_tx_b.lane_on_delayed$_DFF_P_"]
 reason = "the delayed lane bits are new registers of the change, clocked from the core_clk leaves that feed the lane clock gates"
 
 # ECO FIGURES
-# The plan adds ten cells (two for the low-active refuse term beside the
-# core reset synchronizer, and per lane a flop and two gates at the clock
-# gate and one gate at tx_valid). Repair may add buffers on the new nets
-# only: one per long refuse or lane-bit branch and one per new hold path,
-# which bounds the total at 24.
+# The plan adds twelve cells: two for the low-active refuse term beside the
+# core reset synchronizer, and per lane a buffer for the lane bit, a flop
+# and two gates at the clock gate and one gate at tx_valid. Repair may add
+# buffers on the new nets only: one for each of the six long branches of
+# the refuse and lane-bit nets, and up to four for each of the two new scan
+# links, whose hold a distant link can need. That bounds the total at 26.
 [[goal]]
 figure = "cells_added"
-min = 10
-max = 24
+min = 12
+max = 26
 
 # No start cell is removed, moved or resized: the repair is told to leave
 # them, and the new cells are legalized around them.
@@ -50,13 +51,13 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The ECO rewires 28 nets: ten new ones, thirteen that gain or lose a pin
-# and five that its buffers split. The detailed router also moves the wires
-# of neighbouring nets to clear the violations that the new wires cause,
-# which we bound at four neighbours for each rewired net.
+# The ECO rewires 30 nets: twelve new ones, thirteen that gain or lose a
+# pin and five that its buffers split. The detailed router also moves the
+# wires of neighbouring nets to clear the violations that the new wires
+# cause, which we bound at four neighbours for each rewired net.
 [[goal]]
 figure = "nets_rerouted"
-max = 140
+max = 150
 
 [[macro]]
 name = "fakeregfile_64x64"
