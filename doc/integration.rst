@@ -12,11 +12,18 @@ command extracted in that run.
 Views
 -----
 
-``make handoff`` writes every view of the routed layout into build/handoff.
-The abstract and the timing models are also committed in views/. They are
-generated files, which ``make handoff`` rewrites and the sign-off command
-holds equal to the ones just rebuilt. The netlists, constraints, SPEF and
-GDS stay in build/handoff and are not committed.
+``make handoff`` writes every view of the release 1.1 layout (the ECO on
+the routed 1.0 layout) into build/handoff. The abstract and the timing
+models are also committed in views/. They are generated files, which
+``make handoff`` rewrites and the sign-off command holds equal to the ones
+just rebuilt. The netlists, constraints, SPEF and GDS stay in build/handoff
+and are not committed.
+
+views/1.0 keeps the abstract and models of release 1.0, which the 1.0
+configuration holds equal to the views that ``make signoff-1.0`` rebuilds
+from the 1.0 layout. The abstract is the same in both releases. The models
+differ a little in their table values and in the set of table templates,
+so each release keeps its own.
 
 .. list-table::
    :header-rows: 1
@@ -440,8 +447,18 @@ Reset behaviour seen by the chip
 --------------------------------
 
 - A core reset discards every accepted request that has not returned. The
-  fabric must treat them as lost. Writes commanded before the reset still
-  complete at the DRAM.
+  fabric must treat them as lost. Write commands that reach cmd_x from two
+  edges before the reset pin falls have no data on tx_x (tx_x_valid stays
+  low in their slots), so the PHY must drop a write whose data slot shows
+  tx_x_valid low, and the DRAM lines of those writes keep their old data.
+  Release 1.0 still sent that data.
+- tx_x_valid is low from the third core_clk edge of a core reset, also at
+  power-up before any cfg reset, so a PHY that leaves reset first sees no
+  write data. cmd_x_valid is defined only from the fifth edge at power-up,
+  so the PHY must ignore cmd_x until then.
+- Clearing a LANE_x_ON bit stops that lane's clock one cycle later with
+  tx_x_valid low. Writes in flight on the lane are not sent, so the chip
+  clears a lane bit only when the subchannel has no writes in flight.
 - A lane reset returns every read that lost a sector with fab_rdata_error
   set. Reads not yet granted are served afterwards.
 - A cfg reset stops all grants until software writes CTRL with

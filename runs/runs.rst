@@ -175,6 +175,116 @@ and macros. Commits are those of the RTL and flow that the run used.
      - 0 router, drc passed
      - 15,782
      - *Release 1.0 sign-off*
+   * - tb-v10
+     - 20b2ef1
+     - the 1.1 testbench on the 1.0 RTL in the simulator (four-state): every run fails, as it must; run resets: tx_a_valid unknown at edge 3, tx_clk_x stopped in a core reset, tx_b_valid high at the tenth edge after LANE_B_ON cleared
+     - RTL
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - *Release 1.1 sign-off*
+   * - eco-1
+     - 53004c4
+     - ECO on route-6: the repair re-estimated every wire, resized or moved start cells, and padded every narrow hold end (1,707 hold buffers); stopped
+     - 96,908 start, 1,721 added, 37 moved
+     - +0.025 (router)
+     - 0.0
+     - +0.010 (router)
+     - not measured
+     - 0 router
+     - not kept
+     - *Release 1.1 sign-off*
+   * - eco-2
+     - 53004c4
+     - start cells held by dont_touch and the extracted wires kept: 0 moved, but hold repair still padded every end below 10 ps (1,696 buffers); stopped
+     - 1,707 added
+     - +0.025 (router)
+     - 0.0
+     - +0.010 (router)
+     - not measured
+     - 0 router
+     - not kept
+     - *Release 1.1 sign-off*
+   * - eco-3
+     - 53004c4
+     - hold repaired only where it misses: 15 cells added, 0 moved or resized, 28 nets rewired; the sign-off netlist read stopped on a cell and a net of one name, so the cells were renamed (eco-4, same figures, the layout of eco-check-2, eco-check-3 and release-2)
+     - 96,908 start, 96,923 routed
+     - +0.025 (router)
+     - 0.0
+     - +0.007 (router)
+     - not measured
+     - 0 router
+     - 15,784
+     - *Release 1.1 sign-off*
+   * - eco-check-2
+     - 53004c4
+     - the final ECO layout, sign-off --only frozen, structure, crossings, equiv, rtl (passed) and the lane summary on its extraction; stopped during the exceptions audit, which the release run repeats
+     - 96,923 routed
+     - not judged
+     - not judged
+     - not judged
+     - not measured
+     - 0 router
+     - 15,784
+     - *Release 1.1 sign-off*
+   * - eco-check-3
+     - e3a84d2
+     - the same layout, sign-off --only lock, design, bench, gatesim (24 of 24), coverage, mutants, size, placement, macros, grid, drc, lvs: all passed
+     - 96,923 routed
+     - not judged
+     - not judged
+     - not judged
+     - not measured
+     - drc passed
+     - 15,784
+     - *Release 1.1 sign-off*
+   * - release-2
+     - 09fdd21
+     - clean checkout, make signoff with --release on eco-4; stopped after 52 minutes because electrical had failed: slew 320.3 ps at eco_a_tx_valid_clear_and/B against 320 ps (SS, both modes); every other finished check passed (slack 36 of 36, frozen, equiv, rtl, crossings, structure, corners, parasitics, grid)
+     - 96,923 routed
+     - not reached
+     - not reached
+     - not reached
+     - not measured
+     - 0 router
+     - 15,784
+     - *Release 1.1 sign-off*
+   * - ci-3
+     - 3607f82
+     - .ci/run in a fresh clone with the function checks, early check and 1.0 flow side by side: passed in 21.6 minutes (ci-2, one after the other and beside release-2, 36.6 minutes)
+     - 96,923 routed
+     - not judged
+     - not judged
+     - not judged
+     - not measured
+     - 0 router
+     - 15,784
+     - *Release 1.1 sign-off*
+   * - ci-4
+     - 7c8b28c
+     - .ci/run in a fresh clone of the eco-5 commit, beside the flow stages of release-3: passed in 18.5 minutes
+     - 96,925 routed
+     - not judged
+     - not judged
+     - not judged
+     - not measured
+     - 0 router
+     - 15,784
+     - *Release 1.1 sign-off*
+   * - eco-5
+     - 7c8b28c
+     - a buffer for each lane bit's new loads and a second repair round on the extracted wires, which the stage must leave clean: 17 cells added, 0 moved, resized or removed, 30 nets rewired, no slew or load violation on the router's extraction
+     - 96,925 routed
+     - +0.025 (router)
+     - 0.0
+     - +0.008 (router)
+     - not measured
+     - 0 router
+     - 15,784
+     - *Release 1.1 sign-off*
 
 Pictures
 --------
