@@ -60,6 +60,31 @@ proc connect {cell pin net} {
   [$cell findITerm $pin] connect $net
 }
 
+proc nearest_core_clock_net {x y exclude} {
+  set best ""
+  set best_distance ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || $net eq $exclude || ![string match *_core_clk [$net getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    error "No core_clk leaf near ($x, $y)"
+  }
+  puts "Clock: [$best getName] for the flop at ($x, $y)"
+  return $best
+}
+
 set added_cells {}
 global_route -start_incremental
 remove_fillers
@@ -94,7 +119,6 @@ foreach lane {a b} {
   set gate [find_inst u_tx_${lane}.u_lane_clock_gate.u_cell]
   set valid_flop [find_inst u_tx_${lane}.tx_valid\$_DFF_P_]
   set lane_on [pin_net $gate ENA]
-  set core_clock [pin_net $gate CLK]
   set scan_enable [pin_net $valid_flop SE]
   set valid_next [pin_net $valid_flop D]
 
@@ -105,6 +129,11 @@ foreach lane {a b} {
   set cell [add_cell BUFx2_ASAP7_75t_R eco_${lane}_lane_on_buffer $x $y]
   connect $cell A $lane_on
   connect $cell Y $lane_bit
+
+  # The clock gate sits on an early core_clk leaf, so that the lane branch
+  # behind it lands with the other registers. The new flop takes the leaf
+  # of the nearest register clocked straight from core_clk instead.
+  set core_clock [nearest_core_clock_net $x $y [pin_net $gate CLK]]
 
   set delayed_n [add_net eco_${lane}_lane_on_delayed_n]
   set flop [add_cell SDFHx1_ASAP7_75t_R u_tx_${lane}.lane_on_delayed\$_DFF_P_ $x $y]
