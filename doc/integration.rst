@@ -4,10 +4,12 @@ Kirkwall-SIL integration notes
 Kirkwall-SIL is one flat hardened block, one for each memory channel. These
 notes are for the chip that places twelve of them and for the PHY and
 fabric around each. Port timing and protocols are in *Kirkwall-SIL
-interface*. Every figure here comes from run release-1, the sign-off of
-release 1.0 (``make signoff`` with ``--release`` from a clean checkout of
-commit 7580d43, layout route-6), and from the wires that the sign-off
-command extracted in that run.
+interface*. The figures here are those of the release 1.1 layout (the
+functional ECO on the 1.0 layout, commit b20ea05), timed on OpenROAD's
+extraction of its final DEF (run eco-check-6), which equals the SPEF of
+the sign-off command apart from the date line. Power, IR drop, hold inside
+the block and the timing model differences are from run release-1, the
+sign-off of release 1.0, as marked.
 
 Views
 -----
@@ -263,7 +265,7 @@ Clock insertion at the port registers
 The table gives the clock arrival at the clock pins of the registers that
 paths from a port group's inputs end at, or that paths to its outputs start
 from. Clocks are propagated from their clock port through the block's tree,
-with the wires extracted in release-1 and without derates (rising edge,
+with the wires extracted in eco-check-6 and without derates (rising edge,
 late arrival). ``make port-insertion`` writes these figures, and ``make
 signoff`` runs it after the sign-off command. It fails when a group finds
 no register or a clock pin has no extracted wire.
@@ -292,11 +294,11 @@ no register or a clock pin has no extracted wire.
    * - command (cmd_*, cmd_slot_phase)
      - core_clk
      - 67
-     - 212.4
-     - 218.9
+     - 212.6
+     - 219.0
      - 226.3
-     - 139.1
-     - 143.7
+     - 139.3
+     - 143.8
      - 151.6
    * - register (reg_*)
      - cfg_clk
@@ -310,12 +312,12 @@ no register or a clock pin has no extracted wire.
    * - lane A TX launch
      - core_clk, lane A branch
      - 330
-     - 218.0
-     - 219.8
-     - 220.9
-     - 142.4
-     - 144.9
-     - 146.8
+     - 218.7
+     - 220.4
+     - 221.6
+     - 143.0
+     - 145.5
+     - 147.4
    * - lane B TX launch
      - core_clk, lane B branch
      - 330
@@ -329,16 +331,16 @@ no register or a clock pin has no extracted wire.
      - rx_clk_a
      - 330
      - 190.3
-     - 194.1
-     - 199.3
+     - 194.2
+     - 199.6
      - 128.1
      - 130.1
-     - 132.4
+     - 132.6
    * - lane B RX capture
      - rx_clk_b
      - 330
      - 164.5
-     - 169.7
+     - 169.8
      - 175.3
      - 95.2
      - 99.6
@@ -355,7 +357,7 @@ sit against the clock pins.
 Lane timing at the pins
 -----------------------
 
-Worst margin of each lane against its window in release-1, from ``make
+Worst margin of each lane against its window in eco-check-6, from ``make
 lane-summary`` (see *Kirkwall-SIL lane summary*). The late side is the
 setup check and the early side the hold check, with the 5% derates.
 
@@ -376,10 +378,10 @@ setup check and the early side the hold check, with the 5% derates.
      - 70.3
    * - A
      - RX
-     - 267.7
-     - 61.5
+     - 267.6
+     - 61.2
      - 284.0
-     - 118.2
+     - 118.0
    * - B
      - TX
      - 49.7
@@ -391,7 +393,7 @@ setup check and the early side the hold check, with the 5% derates.
      - 256.8
      - 81.5
      - 261.7
-     - 149.5
+     - 149.4
 
 Scan
 ----
@@ -408,7 +410,7 @@ is timed in the shift mode as an input with the same 5 ns budget against
 each chain clock, so the tester may switch it up to 5 ns before the next
 rising edge of the shift clocks, and that edge can be the capture edge. No
 extra settle cycles are needed at 100 MHz. Its tree reaches the latest
-enable 1.75 ns after the pin at SS (run release-1), so a tester that
+enable 1.75 ns after the pin at SS (eco-check-6, as in release-1), so a tester that
 captures at a shorter period must leave scan_en that long, plus the flop's
 setup time, before the capture edge. Capture at the functional period is
 not a mode of this block and is not timed.

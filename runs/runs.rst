@@ -285,6 +285,28 @@ and macros. Commits are those of the RTL and flow that the run used.
      - 0 router
      - 15,784
      - *Release 1.1 sign-off*
+   * - release-3
+     - 7c8b28c
+     - clean checkout, make signoff with --release on eco-5: every own check before the sign-off command passed, and the 25 sign-off checks that finished in 70 minutes (electrical 13 of 13, slack 36 of 36, frozen, equiv, rtl, crossings, bench, gatesim 24 of 24, coverage, mutants, power, ir, drc, lvs, routing, grid among them); exceptions, clocks, constrained, sdc, goals and record had not finished; stopped because the project's clock report failed: core_clk skew 89.8 ps at SS, the new flop u_tx_b.lane_on_delayed on the lane clock gate's early leaf (138.7 ps)
+     - 96,925 routed
+     - not reached
+     - not reached
+     - not reached
+     - not measured
+     - 0 router
+     - 15,784
+     - *Release 1.1 sign-off*
+   * - eco-6
+     - b20ea05
+     - the new flops on ordinary core_clk leaves: 13 cells added, 0 moved, resized or removed, 26 nets rewired, core_clk skew 18.9 ps on the hand-off extraction
+     - 96,921 routed
+     - +0.025 (router)
+     - 0.0
+     - +0.008 (router)
+     - not measured
+     - 0 router
+     - 15,784
+     - *Release 1.1 sign-off*
 
 Pictures
 --------
