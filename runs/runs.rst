@@ -307,6 +307,28 @@ and macros. Commits are those of the RTL and flow that the run used.
      - 0 router
      - 15,784
      - *Release 1.1 sign-off*
+   * - eco-check-6
+     - b20ea05
+     - the own post-sign-off checks on eco-6 with OpenROAD's extraction of its hand-off views: clock report (core_clk 18.9 ps at SS, 22.2 ps at FF), lane summary (TX 42.3 ps SS, 47.5 ps FF), port insertion, scan enable, path classes: all passed
+     - 96,921 routed
+     - not judged
+     - not judged
+     - not judged
+     - not measured
+     - 0 router
+     - 15,784
+     - *Release 1.1 sign-off*
+   * - ci-5
+     - b20ea05
+     - .ci/run in a fresh clone, beside release-4: passed in 19.9 minutes
+     - 96,921 routed
+     - not judged
+     - not judged
+     - not judged
+     - not measured
+     - 0 router
+     - 15,784
+     - *Release 1.1 sign-off*
 
 Pictures
 --------
