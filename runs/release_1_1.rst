@@ -138,7 +138,15 @@ SIGNOFF_FLAGS=--release`` (default six sign-off jobs):
       not finished: exceptions, clocks, constrained, sdc, goals, record
 
 - release-4 (commit b20ea05, layout eco-6) had not finished when this
-  record was written.
+  record was written. Every own check ahead of the sign-off command had
+  passed, and after 110 minutes 26 sign-off checks had passed (lock,
+  rebuilt 4 of 4, size, placement, structure, design, grid, frozen 7 of 7,
+  lvs, parasitics, electrical 13 of 13, slack 36 of 36, corners, crossings
+  13 of 13, rtl, equiv, macros, bench 18 of 18, coverage, routing, gatesim
+  24 of 24, power, ir at 1.63 % VDD and 1.48 % VSS, drc 3 of 3, mutants 2
+  of 2; antenna not applicable). The exceptions audits were still running,
+  and exceptions, clocks, constrained, sdc, goals, record and the own
+  checks after the command had no result yet.
 
 The layout of release 1.1 is eco-6. Its own checks on the extraction of
 its hand-off views (run eco-check-6, OpenROAD's extraction of the final
@@ -195,7 +203,7 @@ Before and after
      - 61.2 ps, 118.0 ps
    * - power at TT, IR drop
      - 112.8 mW, 1.63 % VDD and 1.48 % VSS
-     - pending release-4 (release-3, on eco-5: power and ir passed)
+     - IR 1.63 % VDD and 1.48 % VSS (release-4, partial); power passed, figure pending
 
 Not run
 -------

@@ -329,6 +329,17 @@ and macros. Commits are those of the RTL and flow that the run used.
      - 0 router
      - 15,784
      - *Release 1.1 sign-off*
+   * - release-4
+     - b20ea05
+     - clean checkout, make signoff with --release on eco-6: every own check ahead of the sign-off command and 26 sign-off checks passed (slack 36 of 36, electrical, frozen, equiv, rtl, gatesim, mutants, drc, lvs, power, ir among them); still in the exceptions audits when this row was written
+     - 96,921 routed
+     - passed (figure pending)
+     - 0.0
+     - passed (figure pending)
+     - not measured
+     - 0 router, drc passed
+     - 15,784
+     - *Release 1.1 sign-off*
 
 Pictures
 --------
