@@ -136,7 +136,7 @@ earlier one, the earlier row stands for release 1.0.
      - cmd_x_valid is unknown after edges 3 and 4 at power-up and defined from edge 5, although the interface gives edge 3, because the command stage is cleared by the delayed TX reset and its input by the core reset at edge 4.
      - medium
      - Not changed in release 1.1, which changes no other port, and whose cells stay beside the lanes. The interface now gives edge 5 for cmd_x_valid. Clearing the command stage with core_refuse is left open.
-     - open; a four-state check of cmd_x_valid from edge 5 is listed as a miss to add
+     - open for the fix; covered by the bench's cmd_x_valid check in every run (0, not unknown, from edge 5 of each core reset to the fourth edge after its rise, power-up with rst_cfg_n late included), passing on the patched RTL in the simulator (run tb-eco4); an RTL copy that drives the command stage unknown under the delayed TX reset fails it at edge 11 in all 12 runs. A copy whose command stage holds its value under that reset, instead of clearing, passes every run in four states and from two random starts (a listed miss): the stage is already 0 from edge 5 when the delayed reset asserts at edge 10, and it differs only from a power-up state in which the delayed reset chain starts high while the stage holds a 1
    * - ECO-5
      - A plain flop for the delayed lane bit cannot be loaded by scan, so in capture the lane clock gate's enable is untestable.
      - low

@@ -21,7 +21,7 @@ index ef3e9d8..0ce8228 100644
  
    // BANK TIMING OF ONE PSEUDO-RANK
 diff --git a/tb/kirkwall_tb.sv b/tb/kirkwall_tb.sv
-index ea89a61..b109152 100644
+index ea89a61..50fdd33 100644
 --- a/tb/kirkwall_tb.sv
 +++ b/tb/kirkwall_tb.sv
 @@ -124,6 +124,13 @@ module kirkwall_tb;
@@ -30,10 +30,10 @@ index ea89a61..b109152 100644
  
 +  // A rule that holds over an interval is reported at its first miss in
 +  // that interval, and later misses are counted and summed up at the end.
-+  localparam string rule_name [3] = '{"tx_x_valid after core reset", "tx_x_valid with the lane off",
-+                                      "tx_clk_x during core reset"};
-+  longint reported_interval [3][2] = '{'{-1, -1}, '{-1, -1}, '{-1, -1}};
-+  int     repeat_misses [3][2];
++  localparam string rule_name [4] = '{"tx_x_valid after core reset", "tx_x_valid with the lane off",
++                                      "tx_clk_x during core reset", "cmd_x_valid during core reset"};
++  longint reported_interval [4][2] = '{'{-1, -1}, '{-1, -1}, '{-1, -1}, '{-1, -1}};
++  int     repeat_misses [4][2];
 +
    function automatic string now_text();
      return $sformatf("%0.3f ns cycle %0d", $realtime, cycle);
@@ -42,7 +42,7 @@ index ea89a61..b109152 100644
      run_ended = 1;
      foreach (figures[i])
        $display("%s", figures[i]);
-+    for (int rule = 0; rule < 3; rule++)
++    for (int rule = 0; rule < 4; rule++)
 +      for (int x = 0; x < 2; x++)
 +        if (repeat_misses[rule][x] > 0)
 +          $display("NOTE %s: %0d more misses of the rule on lane %s after the first one reported in each interval",
@@ -191,7 +191,34 @@ index ea89a61..b109152 100644
        write_commands[x]++;
        if (a.commanded[!rank])
          accesses.delete(id);
-@@ -764,9 +822,11 @@ module kirkwall_tb;
+@@ -741,12 +799,25 @@ module kirkwall_tb;
+     end
+   endfunction
+ 
++  // Commands granted before the core logic enters reset leave by edge 4,
++  // so cmd_x_valid is 0, and not unknown, from the fifth core_clk edge after
++  // the core reset pin falls until the fourth edge after it rises, when the
++  // ports accept requests again. At power-up this is the first edge at which
++  // the command stage is defined.
++  function automatic bit cmd_low_rule(longint n);
++    return n >= core_fall_cycle + 5 && (core_reset_pin == 0 || n <= core_rise_cycle + 4);
++  endfunction
++
+   function automatic void check_commands();
+     if (core_reset_edges < 3)
+       return;
+     for (int x = 0; x < 2; x++) begin
+       logic v = cmd_valid_of(x);
+-      if (cycle > 12 && v !== 1'b0 && v !== 1'b1)
++      if (cmd_low_rule(cycle) && v !== 1'b0)
++        miss_in_interval(3, x, core_fall_cycle, $sformatf("cmd_%s_valid", lane_name(x)),
++                         $sformatf("expected 0 from edge %0d, the fifth after the core reset pin fell, at edge %0d actual %b",
++                                   core_fall_cycle + 5, cycle, v));
++      else if (cycle > 12 && v !== 1'b0 && v !== 1'b1)
+         fail($sformatf("cmd_%s_valid", lane_name(x)), "unknown after reset");
+       else if (v === 1'b1)
+         take_command(x);
+@@ -764,9 +835,11 @@ module kirkwall_tb;
      logic [7:0] parity = x ? tx_b_parity : tx_a_parity;
      string port = $sformatf("tx_%s", lane_name(x));
      tx_edges[x]++;
@@ -205,7 +232,7 @@ index ea89a61..b109152 100644
        tx_word_t w = tx_expect[x][k];
        int latency = int'(k - w.command_cycle) + 1;
        tx_expect[x].delete(k);
-@@ -782,7 +842,7 @@ module kirkwall_tb;
+@@ -782,7 +855,7 @@ module kirkwall_tb;
          write_latency_min = latency;
        if (latency > write_latency_max)
          write_latency_max = latency;
@@ -214,7 +241,7 @@ index ea89a61..b109152 100644
        fail({port, "_valid"}, $sformatf("expected 0 in a cycle with no write actual %b", valid));
      end
    endtask
-@@ -790,9 +850,38 @@ module kirkwall_tb;
+@@ -790,9 +863,38 @@ module kirkwall_tb;
    always @(posedge tx_clk_a) sample_tx(0);
    always @(posedge tx_clk_b) sample_tx(1);
  
@@ -253,7 +280,7 @@ index ea89a61..b109152 100644
        if (tx_expect[x].first(first) && first < cycle) begin
          fail($sformatf("tx_%s_valid", lane_name(x)),
               $sformatf("no word at tx_%s in cycle %0d for the write commanded in cycle %0d",
-@@ -811,15 +900,83 @@ module kirkwall_tb;
+@@ -811,15 +913,83 @@ module kirkwall_tb;
        @(posedge core_clk);
        #(period_ns * 0.25);
        for (int x = 0; x < 2; x++) begin
@@ -343,7 +370,7 @@ index ea89a61..b109152 100644
        end
      end
    end
-@@ -1043,7 +1200,7 @@ module kirkwall_tb;
+@@ -1043,7 +1213,7 @@ module kirkwall_tb;
    always @(negedge cfg_clk) begin
      if (rst_cfg_n === 1'b0 && $realtime > cfg_fall_ns + 3.0 * cfg_period_ns && reg_ack !== 1'b0)
        fail("reg_ack", "expected 0 during cfg reset");
@@ -352,7 +379,7 @@ index ea89a61..b109152 100644
        fail("reg_ack", "unknown after reset");
    end
  
-@@ -1110,6 +1267,8 @@ module kirkwall_tb;
+@@ -1110,6 +1280,8 @@ module kirkwall_tb;
        end
      end while (reg_ack !== 1'b1);
      ack_latency = waited;
@@ -361,7 +388,7 @@ index ea89a61..b109152 100644
      rdata = reg_rdata;
      reg_req = 1'b0;
      reg_write = random32();
-@@ -1137,6 +1296,13 @@ module kirkwall_tb;
+@@ -1137,6 +1309,13 @@ module kirkwall_tb;
          if (value[1 + x] != lane_on[x]) begin
            lane_on[x] = value[1 + x];
            lane_change_cycle[x] = cycle;
@@ -375,7 +402,7 @@ index ea89a61..b109152 100644
          end
        ctrl_value = value[2:0];
        if (value[0]) begin
-@@ -1152,6 +1318,17 @@ module kirkwall_tb;
+@@ -1152,6 +1331,17 @@ module kirkwall_tb;
      end
    endfunction
  
@@ -393,7 +420,7 @@ index ea89a61..b109152 100644
    function automatic void check_register_read(logic [15:0] address, logic [31:0] value);
      logic [15:0] word = {address[15:2], 2'b00};
      logic [31:0] expected;
-@@ -1247,6 +1424,13 @@ module kirkwall_tb;
+@@ -1247,6 +1437,13 @@ module kirkwall_tb;
      core_rise_cycle = -1;
      core_discard_pending = 1;
      status_change_ns = $realtime;
@@ -407,7 +434,7 @@ index ea89a61..b109152 100644
      for (int x = 0; x < 2; x++) begin
        drop_low[x] = 0;
        drop_high[x] = 0;
-@@ -1311,11 +1495,14 @@ module kirkwall_tb;
+@@ -1311,11 +1508,14 @@ module kirkwall_tb;
        params_on = 0;
        params_change_cycle = cycle;
      end
@@ -423,7 +450,7 @@ index ea89a61..b109152 100644
    endtask
  
    task automatic cfg_reset_rise();
-@@ -1487,23 +1674,115 @@ module kirkwall_tb;
+@@ -1487,23 +1687,115 @@ module kirkwall_tb;
      endcase
    endtask
  
@@ -554,7 +581,7 @@ index ea89a61..b109152 100644
    // TRAFFIC PATTERNS
    logic [47:0] pool [$];
  
-@@ -2329,6 +2608,109 @@ module kirkwall_tb;
+@@ -2329,6 +2621,109 @@ module kirkwall_tb;
      check_counters();
    endtask
  
@@ -664,7 +691,7 @@ index ea89a61..b109152 100644
    // START
    initial begin
      string text;
-@@ -2341,6 +2723,9 @@ module kirkwall_tb;
+@@ -2341,6 +2736,9 @@ module kirkwall_tb;
        random_state = mix(random_state ^ 64'(test_name[i]));
      reg_timing = reset_timing();
      core_timing = reset_timing();
@@ -674,7 +701,7 @@ index ea89a61..b109152 100644
      for (int x = 0; x < 2; x++) begin
        lane_on[x] = 1;
        lane_change_cycle[x] = 0;
-@@ -2350,6 +2735,10 @@ module kirkwall_tb;
+@@ -2350,6 +2748,10 @@ module kirkwall_tb;
        lane_classify_pending[x] = 0;
        lane_quiet_from[x] = 0;
        lane_quiet_until[x] = 0;
@@ -685,7 +712,7 @@ index ea89a61..b109152 100644
        last_read_command[x] = -1000;
        last_command[x] = -1000;
        hold_second_sector[x] = 0;
-@@ -2397,10 +2786,9 @@ module kirkwall_tb;
+@@ -2397,10 +2799,9 @@ module kirkwall_tb;
          end
        end
      join_none
