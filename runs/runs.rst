@@ -331,7 +331,7 @@ and macros. Commits are those of the RTL and flow that the run used.
      - *Release 1.1 sign-off*
    * - release-4
      - b20ea05
-     - clean checkout, make signoff with --release on eco-6: every own check ahead of the sign-off command and 26 sign-off checks passed (slack 36 of 36, electrical, frozen, equiv, rtl, gatesim, mutants, drc, lvs, power, ir among them); still in the exceptions audits when this row was written
+     - clean checkout, make signoff with --release on eco-6: every own check ahead of the sign-off command and 26 sign-off checks passed (slack 36 of 36, electrical, frozen, equiv, rtl, gatesim, mutants, drc, lvs, power, ir among them); ended with its session while still in the exceptions audits, with no SIGNOFF line and no own check after the command
      - 96,921 routed
      - passed (figure pending)
      - 0.0
@@ -339,6 +339,17 @@ and macros. Commits are those of the RTL and flow that the run used.
      - not measured
      - 0 router, drc passed
      - 15,784
+     - *Release 1.1 sign-off*
+   * - tb-eco4
+     - 071d41a
+     - the testbench patch with the cmd_x_valid check (0, not unknown, from edge 5 of each core reset to the fourth edge after its rise) on the patched RTL in the simulator (four-state): 12 of 12 runs passed in 39 s; on a copy that drives the command stage unknown under the delayed TX reset all 12 fail at edge 11; a copy whose command stage holds instead of clearing passes all 12 in four states and from two random starts (listed in the design review, ECO-4)
+     - RTL
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
      - *Release 1.1 sign-off*
 
 Pictures
