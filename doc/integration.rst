@@ -4,12 +4,11 @@ Kirkwall-SIL integration notes
 Kirkwall-SIL is one flat hardened block, one for each memory channel. These
 notes are for the chip that places twelve of them and for the PHY and
 fabric around each. Port timing and protocols are in *Kirkwall-SIL
-interface*. The figures here are those of the release 1.1 layout (the
-functional ECO on the 1.0 layout, commit b20ea05), timed on OpenROAD's
-extraction of its final DEF (run eco-check-6), which equals the SPEF of
-the sign-off command apart from the date line. Power, IR drop, hold inside
-the block and the timing model differences are from run release-1, the
-sign-off of release 1.0, as marked.
+interface*. The figures here are those of release 1.1 (the functional ECO
+on the 1.0 layout, commit 071d41a), from its release run release-5: the
+sign-off command's report and the project's checks that ``make signoff``
+runs after it on the command's SPEF. Where a figure is release 1.0's (run
+release-1), it is marked.
 
 Views
 -----
@@ -182,7 +181,7 @@ cross a strap of the other net.
 The static IR drop limit of the specification is 2% on each rail for the
 chip and the block together, since their drops add. Sign-off feeds each net
 at the block pins on their highest layer, because the sign-off
-configuration names no power sources. In release-1 it held each of the
+configuration names no power sources. In release-5 it held each of the
 seven M9 straps of each net at the ideal supply (0.70 V at TT) over its
 whole length, at 112.8 mW on the workload. The block's share and what is
 left for the chip are:
@@ -191,7 +190,7 @@ left for the chip are:
    :header-rows: 1
 
    * - Rail
-     - Block, release-1
+     - Block, release-5
      - Worst point in the block
      - Left for the chip's grid
    * - VDD
@@ -231,11 +230,11 @@ Each placement must keep the following.
   each 9.2 um gap between straps leaves 7.2 um, about 90 tracks at the
   0.08 um pitch.
 - The block's extraction had nothing above M7 but its own straps. Wires
-  that the chip routes over it add coupling that the release-1 margins do
+  that the chip routes over it add coupling that the release-5 margins do
   not include, so the chip's own timing must use its own extraction.
 - Hold inside the block is met by 6.2 ps at FF on a scan stitch and by
-  10.8 ps on the worst functional path (release-1, *Release 1.0
-  sign-off*). The slews at the pins and the wires over
+  10.8 ps on the worst register-file path (release-5, *Release 1.1
+  sign-off*; the same in release-1). The slews at the pins and the wires over
   the block differ in the chip, so a flat run of the chip should confirm
   hold inside each copy.
 - Only the R0 orientation was laid out and signed off. The flow places
@@ -265,7 +264,7 @@ Clock insertion at the port registers
 The table gives the clock arrival at the clock pins of the registers that
 paths from a port group's inputs end at, or that paths to its outputs start
 from. Clocks are propagated from their clock port through the block's tree,
-with the wires extracted in eco-check-6 and without derates (rising edge,
+with the wires that the sign-off command extracted in release-5 and without derates (rising edge,
 late arrival). ``make port-insertion`` writes these figures, and ``make
 signoff`` runs it after the sign-off command. It fails when a group finds
 no register or a clock pin has no extracted wire.
@@ -357,7 +356,7 @@ sit against the clock pins.
 Lane timing at the pins
 -----------------------
 
-Worst margin of each lane against its window in eco-check-6, from ``make
+Worst margin of each lane against its window in release-5, from ``make
 lane-summary`` (see *Kirkwall-SIL lane summary*). The late side is the
 setup check and the early side the hold check, with the 5% derates.
 
@@ -410,7 +409,7 @@ is timed in the shift mode as an input with the same 5 ns budget against
 each chain clock, so the tester may switch it up to 5 ns before the next
 rising edge of the shift clocks, and that edge can be the capture edge. No
 extra settle cycles are needed at 100 MHz. Its tree reaches the latest
-enable 1.75 ns after the pin at SS (eco-check-6, as in release-1), so a tester that
+enable 1.75 ns after the pin at SS (release-5, as in release-1), so a tester that
 captures at a shorter period must leave scan_en that long, plus the flop's
 setup time, before the capture edge. Capture at the functional period is
 not a mode of this block and is not timed.
@@ -523,7 +522,11 @@ sign-off run's own SPEF.
 
 The differences below are the slack of the model less the flat slack, from
 the views of the route-6 layout (release-1) written from OpenROAD's
-extraction, so a negative figure is a pessimistic model.
+extraction, so a negative figure is a pessimistic model. The 1.1 views
+were checked against these rows in release-5 and every difference above
+5 ps was among them: at SS the TX lanes -32.6 ps, reg_wdata[0] hold
+-18.2 ps and reg_addr[4] setup -6.0 ps; at FF the TX lanes -19.9 ps and
+reg_wdata[0] hold -8.5 ps.
 The slacks themselves are not sign-off figures, because the budgets count
 from the clock ports.
 

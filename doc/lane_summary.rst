@@ -21,10 +21,9 @@ Worst margins
 -------------
 
 Release 1.1, the functional ECO on the release 1.0 layout (commit
-b20ea05), timed by ``make lane-summary`` on the extraction of the hand-off
-views (run eco-check-6), which is OpenROAD's extraction of the final DEF
-with the sign-off command's rules and equals its SPEF apart from the date
-line. SS is 0.63 V and 100 C, FF is 0.77 V and 0 C. Margins are in ps, and
+071d41a), timed by ``make lane-summary`` on the SPEF of the sign-off
+command in the release run release-5. The same figures came from the
+extraction of the hand-off views before it (run eco-check-6). SS is 0.63 V and 100 C, FF is 0.77 V and 0 C. Margins are in ps, and
 the worst pins or flops are those at SS.
 
 ====  ====  ========  =========  ========  =========  ==================================
@@ -57,8 +56,8 @@ Lane clocks
 -----------
 
 Every lane tree meets the specification's 60 ps of skew and 380 ps of
-insertion in eco-check-6 (``make clock-report``). On the same extraction,
-``make port-insertion`` finds a spread of 2.9 ps (lane A) and 6.7 ps
+insertion in release-5 (``make clock-report``). On the same extraction,
+``make port-insertion`` finds a spread of 2.9 ps (lane A) and 6.8 ps
 (lane B) across the launch flops at SS, and 9.3 ps and 10.8 ps across the
 capture flops. The clock arrival at these flops is given with the port
 registers in *Kirkwall-SIL integration notes*, Clock insertion at the port

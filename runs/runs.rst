@@ -351,6 +351,28 @@ and macros. Commits are those of the RTL and flow that the run used.
      - not routed
      - not placed
      - *Release 1.1 sign-off*
+   * - release-5
+     - 071d41a
+     - clean checkout, make signoff with --release on eco-6 (six sign-off jobs, 185 minutes): SIGNOFF PASS, 31 passed (frozen 7 of 7, goals 12 of 12, record 19 of 19, slack 36 of 36, electrical 13 of 13), and every own check passed; the release run of 1.1
+     - 76,313 synthesized, 96,921 routed
+     - +0.038 (sign-off)
+     - 0.0
+     - +0.006 (sign-off)
+     - 0
+     - 0 router, drc passed
+     - 15,784
+     - *Release 1.1 sign-off*
+   * - ci-6
+     - bf0bdd7
+     - .ci/run in a fresh clone, beside release-5 and the 1.0 configuration's run: passed in 15.1 minutes
+     - 96,921 routed
+     - not judged
+     - not judged
+     - not judged
+     - not measured
+     - 0 router
+     - 15,784
+     - *Release 1.1 sign-off*
 
 Pictures
 --------
