@@ -116,8 +116,8 @@ base_layers, and cells_added would be 0.
 Sign-off runs
 -------------
 
-Three release runs were started from clean checkouts with ``make signoff
-SIGNOFF_FLAGS=--release`` (default six sign-off jobs):
+Four release runs were started from clean checkouts with ``make signoff
+SIGNOFF_FLAGS=--release`` and six sign-off jobs (the default):
 
 - release-2 (commit 09fdd21, layout eco-4) was stopped after 52 minutes:
   electrical failed on the slew of the lane A bit at the new AND3 (320.3
@@ -126,92 +126,186 @@ SIGNOFF_FLAGS=--release`` (default six sign-off jobs):
 - release-3 (commit 7c8b28c, layout eco-5) passed every own check ahead of
   the sign-off command and the 25 sign-off checks that had finished after
   70 minutes, but the project's clock report failed on the early leaf of
-  the new flops (89.8 ps of core_clk skew), so it was stopped:
+  the new flops (89.8 ps of core_clk skew), so it was stopped.
+- release-4 (commit b20ea05, layout eco-6) passed every own check ahead of
+  the command and 26 sign-off checks, and ended with its session while the
+  exceptions check's audits were still running. It gave no SIGNOFF line
+  and no own check after the command ran.
+- release-5 (commit 071d41a, layout eco-6, which the ECO stage rebuilt
+  byte for byte: the same final DEF as this layout's earlier builds, and
+  the 1.0 final DEF as release-1's) ended with SIGNOFF PASS and exit 0
+  after 185 minutes, 22:44 to 01:49, from an empty build folder. It is the
+  release run of 1.1. The commit differs from b20ea05 by the testbench
+  patch's cmd_x_valid check (*Kirkwall-SIL design review*, ECO-4), so the
+  bench, gatesim, coverage and mutant checks ran with it. The exceptions
+  check's two single-thread audits took most of the time: the command's
+  exceptions, clocks, constrained and sdc results came 8,396 s after its
+  start, the rest by 3,080 s. The 1.0 configuration's run (below) and a
+  CI run shared the machine with it for its last two hours.
 
-  ::
-
-      PASS  lock, rebuilt (4 of 4), size, placement, structure, design, frozen (7 of 7), lvs
-      PASS  parasitics, electrical (13 of 13), slack (36 of 36), corners (11 of 11), equiv, rtl
-      PASS  grid, crossings (13 of 13), bench (18 of 18), coverage, macros, power, routing, ir
-      PASS  gatesim (24 of 24), drc (3 of 3), mutants (2 of 2)
-      N/A   antenna
-      not finished: exceptions, clocks, constrained, sdc, goals, record
-
-- release-4 (commit b20ea05, layout eco-6) had not finished when this
-  record was written. Every own check ahead of the sign-off command had
-  passed, and after 110 minutes 26 sign-off checks had passed (lock,
-  rebuilt 4 of 4, size, placement, structure, design, grid, frozen 7 of 7,
-  lvs, parasitics, electrical 13 of 13, slack 36 of 36, corners, crossings
-  13 of 13, rtl, equiv, macros, bench 18 of 18, coverage, routing, gatesim
-  24 of 24, power, ir at 1.63 % VDD and 1.48 % VSS, drc 3 of 3, mutants 2
-  of 2; antenna not applicable). The exceptions audits were still running,
-  and exceptions, clocks, constrained, sdc, goals, record and the own
-  checks after the command had no result yet.
-
-The layout of release 1.1 is eco-6. Its own checks on the extraction of
-its hand-off views (run eco-check-6, OpenROAD's extraction of the final
-DEF, which equals the sign-off command's apart from the date line):
+The sign-off command in release-5 (report.json gives ``"release": true``):
 
 ::
 
-    CLOCK PASS: every group within 60.0 ps of skew and 380.0 ps of insertion (core_clk 18.9 ps at SS)
-    LANE PASS: every lane meets its window
-    INSERTION PASS: 7 groups measured
+    PASS  lock, rebuilt (4 of 4), placement, size, structure, design (14 of 14), equiv, lvs (7 of 7), grid
+    PASS  frozen       7 of 7 items passed (ports, pins, pin_order, outline, placement, clock_tree: 0 changes)
+    PASS  rtl, coverage (627 of 627 lines, 335 of 335 branches), crossings (13 of 13), parasitics, corners
+    PASS  electrical   13 of 13 items passed (worst slew 232.8 ps at SS against 320; worst load 9.6 fF against 23.0)
+    PASS  slack        36 of 36 items passed (setup 37.8 ps func SS; hold 6.2 ps func and shift FF)
+    PASS  bench        18 of 18 items passed
+    PASS  macros, routing
+    PASS  power        6 of 6 items passed (112.8 mW on the run test=workload, mode func, corner TT)
+    PASS  ir           2 of 2 items passed (VDD 1.6316 %, 11.4 mV; VSS 1.4844 %, 10.4 mV; at most 2 %)
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed (30 of 30, control 20 of 20)
+    PASS  exceptions (3 of 3), clocks (28 of 28), constrained (19 of 19), sdc (23 of 23)
+    PASS  goals        12 of 12 items passed
+    PASS  record       19 of 19 items passed
+    N/A   antenna, levels, faults
+    SIGNOFF PASS kirkwall: 31 passed; not applicable: antenna, levels, faults
+
+The ECO's frozen figures against the goals of the ECO configuration, as
+the goals check gave them:
+
+=================  =====  ===========
+Figure             Value  Goal
+=================  =====  ===========
+cells_added        13     12 to 26
+cells_removed      0      at most 0
+cells_moved        0      at most 0
+cells_resized      0      at most 0
+nets_rerouted      127    at most 150
+=================  =====  ===========
+
+The record check passed against runs/signoff.csv, the record of release
+1.0, so no --record run was made: setup slack 37.805 against 37.807 ps,
+hold 6.177 against 6.178 ps, power 112.77 against 112.75 mW, wire length
+885,970 against 885,331 um, synthesized cells 76,313 against 76,410, timed
+endpoints 127,991 against 127,981, every one within its 2 % bound.
+
+The own checks of release-5, all passed: before the command, the
+four-state check on the patched netlist, SLVT 6.0 %, scan shift (24
+chains, 24,085 flops, 1,116 shift cycles), latency and workload on the
+final netlist in the simulator, the flow gate, the floorplan check, the
+equivalence proof of the ECO netlist with the patched RTL and the
+standalone SDC self-test; after it, on the command's SPEF:
+
+::
+
+    CLOCK PASS: every group within 60.0 ps of skew and 380.0 ps of insertion (core_clk 18.9 ps at SS, 22.2 ps at FF)
+    LANE PASS: every lane meets its window (TX 42.3 ps at SS, 47.5 ps at FF)
+    INSERTION PASS: 7 groups measured (at SS and at FF)
+    port insertion check fails on fabric core_clk fabric_* rx_a core_clk rx_a_*, as it must
+    PATHS PASS: every class has a constrained setup path
+    PATHS PASS: every class has a constrained hold path
+    SCAN ENABLE PASS (latest enable 1750 ps after the input, slack 3013 ps)
+    MODEL CHECK PASS at SS: every difference above 5 ps is explained
+    MODEL CHECK PASS at FF: every difference above 5 ps is explained
+    model check fails on a model with shift-setup fab_wdata_valid, as it must (and four more)
 
 The patched testbench fails on the 1.0 RTL (run tb-v10, every run, the
 project simulator from four-state): in run resets ``tx_a_valid: expected 0
 from edge 3 ... actual x``, ``tx_clk_a: expected a pulse at edge 951
 (core reset pin fell after edge 948, still low) actual 0 rising edges``
 and ``tx_b_valid: expected 0 from edge 1516, the tenth after reg_ack of
-the CTRL write that cleared LANE_B_ON ... actual 1``. On the patched RTL
-every run passes in the project simulator, and in release-3 the sign-off
-bench passed 18 of 18 items and gatesim 24 of 24 (both netlists, four
-starting states each).
+the CTRL write that cleared LANE_B_ON ... actual 1``. Its cmd_x_valid
+check fails at edge 11 of every run on an RTL copy whose command stage is
+driven unknown under the delayed TX reset (run tb-eco4).
 
 Before and after
 ----------------
+
+The 1.0 column is release-1 where it gave the figure, and the 1.0
+configuration's run of this release (below) for the figures by mode and
+corner; the 1.1 column is release-5. Power and IR drop rest on the SRAM's
+typical-only model and are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - release-1 (1.0, route-6)
-     - 1.1 (eco-6)
-   * - cells added, removed, moved, resized
+     - 1.0 (release-1; by mode and corner rerun-1.0)
+     - 1.1 (release-5)
+   * - cells added, removed, moved, resized; nets rerouted
      - not an ECO
-     - 13, 0, 0, 0 (ECO stage; the sign-off command's frozen figures come with release-4)
-   * - routed cells, cell area
-     - 96,908, 15,782.1 um2
-     - 96,921, 15,783.8 um2
+     - 13, 0, 0, 0; 127 (frozen figures of the sign-off command)
+   * - synthesized cells, routed cells, cell area
+     - 76,410, 96,908, 15,782.1 um2
+     - 76,313, 96,921, 15,783.8 um2
    * - utilization, SLVT share
      - 62.8 %, 6.0 %
      - 62.8 %, 6.0 %
-   * - flow setup and hold slack (router's extraction)
-     - +24.6 ps, +7.7 ps
-     - +24.6 ps, +7.7 ps
-   * - sign-off setup and hold slack, worst mode and corner
-     - +37.8 ps (func, SS), +6.2 ps (func and shift, FF)
-     - pending release-4 (release-3, on eco-5: slack 36 of 36 passed)
+   * - setup slack, func at SS, TT, FF
+     - 37.8, 48.3, 47.5 ps
+     - 37.8, 48.3, 47.5 ps
+   * - hold slack, func at SS, TT, FF
+     - 13.0, 10.5, 6.2 ps
+     - 13.0, 10.5, 6.2 ps
+   * - setup slack, shift at SS, TT, FF
+     - 528.2, 656.7, 725.6 ps
+     - 528.2, 656.7, 725.6 ps
+   * - hold slack, shift at SS, TT, FF
+     - 13.0, 10.5, 6.2 ps
+     - 13.0, 10.5, 6.2 ps
    * - worst clock skew, insertion (make clock-report)
      - 22.2 ps (core_clk, FF), 95 to 229 ps
-     - 22.2 ps (core_clk, FF; 18.9 ps at SS), 95 to 229 ps (eco-check-6)
+     - 22.2 ps (core_clk, FF; 18.9 ps at SS), 95 to 229 ps
    * - TX margins, worst, SS and FF
      - 42.3 ps, 47.5 ps
      - 42.3 ps, 47.5 ps
    * - RX margins, worst early side, SS and FF
      - 61.5 ps, 118.2 ps
      - 61.2 ps, 118.0 ps
-   * - power at TT, IR drop
-     - 112.8 mW, 1.63 % VDD and 1.48 % VSS
-     - IR 1.63 % VDD and 1.48 % VSS (release-4, partial); power passed, figure pending
+   * - power at TT, IR drop (estimates)
+     - 112.75 mW, 1.63 % VDD and 1.48 % VSS
+     - 112.77 mW, 1.63 % VDD and 1.48 % VSS
+   * - coverage, mutants
+     - 100 % lines and branches; 30 of 30, control 20 of 20
+     - 100 % lines (627 of 627) and branches (335 of 335); 30 of 30, control 20 of 20
+   * - DRC, LVS
+     - passed
+     - passed
+
+The worst paths are the same in both: setup at SS from
+u_sched_a.u_rank_1_timers.g_bank[8].count[0] to u_sched_a.eligible_q[14],
+hold at FF from scan_in[22] to the scan input of
+u_fifo_b.write_pointer[3], and the TX pins' output setup 49.7 ps at SS on
+tx_b_data[132]. The ECO moved no worst setup or hold slack of a mode and
+corner by more than 0.01 ps; its nets lie beside the lane clock gates and
+the core reset synchronizer, away from those paths. Other items of the
+slack check moved by up to 1.8 ps (setup from fab_req_write to a clock
+gate at TT and FF, and output setup and hold in the shift mode), all with
+more margin than the worst.
+
+The 1.0 configuration
+---------------------
+
+The 1.0 configuration was run whole in run rerun-1.0: ``make
+signoff-1.0 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6`` from another clean
+clone of 071d41a with its own empty build folder. It rebuilt the 1.0
+final DEF byte for byte (the hash of release-1's), and ended with
+``SIGNOFF PASS kirkwall: 30 passed; not applicable: frozen, antenna,
+levels, faults`` and every own check passing (four-state, SLVT, scan
+shift 24 chains and 24,083 flops, netlist bench, flow gate, floorplan,
+equivalence, clock report, lane summary, port insertion, path classes,
+scan enable, model check at SS and FF, and the self-tests), exit 0 after
+192 minutes (23:49 to 03:02). Its rebuilt check passed 4 of 4 on
+views/1.0, and its record check 19 of 19 with every figure equal to
+release-1's (setup 37.807 ps, hold 6.178 ps, power 112.75 mW, 76,410
+synthesized cells), so release 1.0 still passes at this commit.
+
+It shared the machine with release-5. A whole sign-off of this design used
+up to 25 GB of the 48 GB in release-5's first hour, while its checks ran
+six at a time, so rerun-1.0 started only when release-5 had its two
+single-thread audits left (14.6 GB in use then). Both ran with six
+sign-off jobs; the 1.0 run had an out-of-memory score of 1000, so that a
+shortage would have ended it and not the release run. Together they used
+at most 34.3 GB, and the load stayed under 10 on the 15 cores.
 
 Not run
 -------
 
-- The 1.0 configuration was not run whole for 1.1. Every ``make signoff``
-  rebuilds its layout (the 1.0 final DEF of release-4 equals that of this
-  session's builds byte for byte), and its rebuilt check passed on
-  views/1.0 against views rebuilt from that layout.
 - No metal-only version was made.
 - The shift mode has no timing model, and TT is not compared in the model
   check.

@@ -373,6 +373,17 @@ and macros. Commits are those of the RTL and flow that the run used.
      - 0 router
      - 15,784
      - *Release 1.1 sign-off*
+   * - rerun-1.0
+     - 071d41a
+     - clean checkout, make signoff-1.0 with --release (the 1.0 configuration on the rebuilt 1.0 layout, six sign-off jobs, 192 minutes, beside release-5's audits): SIGNOFF PASS, 30 passed, record 19 of 19 with every figure equal to release-1's, and every own check passed
+     - 76,410 synthesized, 96,908 routed
+     - +0.038 (sign-off)
+     - 0.0
+     - +0.006 (sign-off)
+     - 0
+     - 0 router, drc passed
+     - 15,782
+     - *Release 1.1 sign-off*
 
 Pictures
 --------
