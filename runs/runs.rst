@@ -384,6 +384,17 @@ and macros. Commits are those of the RTL and flow that the run used.
      - 0 router, drc passed
      - 15,782
      - *Release 1.1 sign-off*
+   * - ci-7
+     - 728df3f
+     - .ci/run in a fresh clone of the commit that records release 1.1's sign-off, on an idle machine: passed in 16.8 minutes
+     - 96,921 routed
+     - not judged
+     - not judged
+     - not judged
+     - not measured
+     - 0 router
+     - 15,784
+     - *Release 1.1 sign-off*
 
 Pictures
 --------
