@@ -57,13 +57,14 @@ xcheck-rtl: $(XCHECK_CELL_FILES)
 	@test -n "$(RTL_FILES)" || { echo "XCHECK FAIL (rtl): no RTL files in $(DESIGN_JSON)"; exit 1; }
 	$(call run_xcheck,rtl,$(RTL_FILES),)
 
+XCHECK_NETLIST_PLUSARGS ?=
 xcheck-netlist: $(XCHECK_CELL_FILES) $(SYNTH_NETLIST)
-	$(call run_xcheck,netlist,$(SYNTH_NETLIST),)
+	$(call run_xcheck,netlist,$(SYNTH_NETLIST),$(XCHECK_NETLIST_PLUSARGS))
 
 # The check must fail on the netlist when one reset is never asserted.
 xcheck-selftest: $(XCHECK_CELL_FILES) $(SYNTH_NETLIST)
 	@mkdir -p $(XCHECK_DIR)
-	@if $(XCHECK_SIM) $(SYNTH_NETLIST) $(XCHECK_BENCH) +skip_reset=$(XCHECK_SELFTEST_RESET) \
+	@if $(XCHECK_SIM) $(SYNTH_NETLIST) $(XCHECK_BENCH) +skip_reset=$(XCHECK_SELFTEST_RESET) $(XCHECK_NETLIST_PLUSARGS) \
 	    > $(XCHECK_DIR)/selftest.log 2>&1; then \
 	  echo "four-state check passed a run without $(XCHECK_SELFTEST_RESET)"; tail -n 20 $(XCHECK_DIR)/selftest.log; exit 1; \
 	elif grep -q "^XCHECK FAIL: a control output is unknown" $(XCHECK_DIR)/selftest.log; then \
