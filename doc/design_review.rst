@@ -164,3 +164,66 @@ Points raised and not worked to a failing case:
   tracks, so some route round the column ends. The floorplan keeps the ends
   and the gaps between SRAMs clear; the congestion map of the first global
   route decides.
+
+Release 1.2 spare field
+-----------------------
+
+The plan of the spare field (*Spare cells* in the specification) was read
+against the requirements and the specification only, by working cases
+through it. Rows SP-1, SP-3, SP-6 and SP-8 were also met in the first
+layouts of the stage, as the release 1.2 run record says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - The plan gave no order of steps. The routed layout has fill in its free sites, so spares legalized without removing it, or with start cells left PLACED, push start cells aside, and repair can resize a hold buffer in front of a joined link.
+     - high
+     - The specification now gives the stage's order: fill removed, start cells FIRM while the spares are legalized, statuses restored, route, repair only on the extracted wires with start cells dont_touch, fill back.
+     - frozen placement and the goals cells_moved, cells_resized and cells_removed at 0 in the sign-off run
+   * - SP-2
+     - The plan gave no sign-off configuration. Spare outputs are constant, the spare flops are registers that the RTL lacks, the refill changes the fill, and the leaves gain sinks.
+     - high
+     - signoff/kirkwall_spares.toml keeps ports, pins, pin order, outline, placement and clock tree with an exception for spare_*, and derives the goals from the plan. The structure check reports no constant output on the field (open outputs), so no [[allow]] entry stands. Logic cannot be kept, because the flop after each spare takes SI from it (65 registers on the first layout), and the configuration says so.
+     - sign-off checks frozen, structure, equiv, rtl and goals; the clock report after the run
+   * - SP-3
+     - A spare flop could take a leaf behind a clock gate, the lane branches included, and stop when the gate is off.
+     - medium
+     - None needed: only leaves named after core_clk that drive no clock gate are taken, and the leaves behind a gate are named after its output. The first layouts showed a second hazard, a far spare loading its leaf and a functional QN, which the leaf slack rule, the three-a-leaf share and the placement of far flops beside their links now bound.
+     - the spare field check (every spare flop's CLK on an ordinary core_clk leaf); setup and hold in the sign-off run against release 1.1
+   * - SP-4
+     - Every spare flop is a core_clk register, so a fix that needs a register in cfg_clk or an rx_clk domain cannot be made on the metal layers.
+     - medium
+     - Not changed: the field's flops are core_clk ones, as the plan asks. The specification says that such a fix needs a placement ECO.
+     - open
+   * - SP-5
+     - The ECO-4 net count was wrong, and the plan did not say where the low-active refuse comes from or how far it runs.
+     - low
+     - The specification now names groups 72 and 73, the refuse nets that each lane's BUF takes (19 um and 44 um away) and the ten rewired nets.
+     - the ECO-4 fix's own review and run, not part of release 1.2
+   * - SP-6
+     - The chain bound of 1,080 did not follow from the placement rule, and each spare adds an inversion to its chain.
+     - low
+     - The stage gives each chain at most 12 spares and writes the new chain order, and the scan shift check traces every chain's polarity in the netlist.
+     - the spare field check (chain lengths against 1.1); make scan-shift on the 1.2 netlist
+   * - SP-7
+     - The congestion rule reads the 1.0 global route, not the 1.1 layout, and does not cover the new routes.
+     - low
+     - Not changed: the 1.1 ECO rerouted 127 nets, so the 1.0 map still stands for it, and every congested tile lies over the SRAM columns. The new routes are judged by the router's DRC count and the sign-off routing and drc checks.
+     - the stage's router violations (0); sign-off routing and drc
+   * - SP-8
+     - The distance of 18.3 um is planned on group centres, and legalization in a dense area can spread a group far enough to pass 20 um.
+     - low
+     - The spare field check measures the distance on the placed layout and fails above 20 um.
+     - the spare field check (19.4 um on the first layout that passed)
+   * - SP-9
+     - The group's leakage rows sum to 0.908 nW, not 1.04 nW, and leakage is the mean over states, not the tied state.
+     - low
+     - The totals are corrected (70 nW for the field) and marked as an estimate.
+     - none needed

@@ -483,6 +483,240 @@ That Liberty charges about 1.3 pJ for each clock edge, or 3 to 6 mW at the
 workload, so every SRAM clock is gated by its enable, and the grid over the
 return-buffer columns is sized for about 6 mW an SRAM.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 adds a field of spare cells to the routed 1.1 layout, so that
+a later fix changes only the metal layers. Each spare is already placed,
+powered, clocked and in a scan chain, and a change takes it by rewiring
+its pins on M1 to M7.
+
+Every group holds the same 14 cells, all at the ordinary threshold
+voltage (RVT). The mix is that of the 1.1 ECO and of the planned ECO-4
+fix, widened by the gates that the netlist uses most. Drive strengths are
+those that the 1.1 ECO ended with, since an x1 inverter there failed slew
+on a new load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Name in the group
+     - Area (um2)
+     - Leakage at TT (nW)
+   * - INVx2
+     - inv
+     - 0.058
+     - 0.051
+   * - BUFx4
+     - buf
+     - 0.102
+     - 0.119
+   * - NAND2x1
+     - nand2
+     - 0.087
+     - 0.046
+   * - NOR2x1
+     - nor2
+     - 0.087
+     - 0.041
+   * - AND2x2
+     - and2
+     - 0.087
+     - 0.075
+   * - AND3x1
+     - and3
+     - 0.087
+     - 0.050
+   * - OR2x2
+     - or2
+     - 0.087
+     - 0.075
+   * - AOI21x1
+     - aoi21
+     - 0.117
+     - 0.064
+   * - OAI21x1
+     - oai21
+     - 0.117
+     - 0.070
+   * - XOR2x2
+     - xor2
+     - 0.160
+     - 0.120
+   * - AO21x1
+     - ao21
+     - 0.087
+     - 0.061
+   * - SDFHx1
+     - flop
+     - 0.365
+     - 0.135
+   * - TIELOx1
+     - tie_low
+     - 0.044
+     - 0.001
+   * - TIEHIx1
+     - tie_high
+     - 0.044
+     - 0.000
+   * - group
+     -
+     - 1.531
+     - 0.908
+
+Areas are the LEF's, and the group's area is the sum before rounding.
+Leakage is the mean over the Liberty states at TT, an estimate, because
+each spare sits in its one tied state. Every cell is named
+``spare_gNN_NAME`` with its group number, so one pattern (``spare_*``)
+names the whole field. The tie-low cell drives every input of the group,
+the flop's D included, over the net ``spare_gNN_low``, which carries 25
+pins and has no capacitance limit in Liberty. The tie-high cell's output
+is open and serves a change that needs a constant 1. Every other output is
+open. Every spare and every tie net is dont_touch, so that repair leaves
+them alone.
+
+Each spare flop joins a core_clk chain between two of its flops and takes
+the next flop's clock leaf and scan enable net. It takes the net that
+drove the next flop's SI, hold buffers included, and its QN drives that SI
+over ``spare_gNN_scan``. Both ends of the new link are then clocked from
+the next flop's leaf, so the link has the hold of a link between
+neighbours, and the old link's hold padding stays in front of the spare.
+The link must meet these rules:
+
+- Both flops hang on ordinary core_clk leaves, named after core_clk and
+  driving no clock gate. Clock gates sit on early leaves so that their
+  gated branches land with the other registers, and a flop there would be
+  clocked early. The leaves behind a clock gate, the lane branches
+  included, are named after the gate's output and are never taken.
+- The leaf's flops keep at least 30 ps of setup on the paths that they
+  launch and 10 ps of hold on those that they capture, on the start layout
+  with the router's extraction. A spare's branch delays its leaf by a few
+  ps, and these margins keep that delay from setting a worst path. 135 of
+  the 137 ordinary leaves qualify.
+- A leaf takes at most three spares, and a chain at most 12.
+- Among the links left, the one whose next flop lies nearest the group's
+  centre is taken.
+
+The west band and the SRAM channels hold few flops on ordinary leaves, so
+there the nearest link can lie 20 to 30 um from the group. A spare flop
+that far from its link would load the leaf, and the previous flop's QN,
+which is also a functional net, with a long branch. In a first layout with
+every flop in its group, one such branch cost a command port path 44 ps
+and a leaf 6 ps. So a flop whose link lies more than 8 um from the group's
+centre stands beside the link's next flop. On the 1.1 layout 47 flops
+stand in their groups and 30 beside their links, 8 to 40 um from their
+groups.
+
+The groups stand on a regular grid of 7 columns by 10 rows over the core,
+at pitches of 21.75 um and 21.38 um, which puts every point of the open
+core within 15.3 um of a grid point. A group may not stand:
+
+- within 2.16 um (the floorplan's halo) of an SRAM, or within 5 um of its
+  pin edge, where the hold buffers of its inputs stand;
+- east of x = 149.5 um, the lane strips between the launch and capture
+  flops and the pins (the westmost launch flop is at 150.7 um);
+- over a tile that the 1.0 global route showed at 90% or more of its
+  capacity, within 1 um across and 1 um up or down of its centre. The 1.1
+  ECO rerouted only 127 nets, so that map still stands for the 1.1
+  layout. The tiles at 90% or more all lie over the SRAM columns and in
+  the gaps between their SRAMs;
+- within 2 um of the core edge.
+
+A grid point that breaks a rule moves to the nearest allowed point, within
+12 um. Seven more groups stand beside the lane A and lane B clock gates,
+the two lanes' command stages (u_sched_x.cmd_valid), the core and cfg
+reset synchronizers and the register port's read-data flops, found by
+name. A cell still more than 20 um from every group then gets a group of
+its own. The planning script (flow/spare_plan.py) reads the routed 1.1
+layout and the congestion map. On them it places 77 groups (70 on the
+grid, none dropped, 7 beside those cells, none filled in), and the
+farthest standard cell lies 18.3 um from a group's planned centre.
+Legalization spreads each group's cells over about 2 um, and the project's
+check of the field (checks/spare_field.py) measures the distance again on
+the placed layout, against the limit of 20 um.
+
+The stage (flow/eco_spares.tcl) runs on the routed 1.1 database in this
+order. It removes the fill, creates and connects the groups at their
+centres, sets every start cell FIRM, blocks the lane strips, legalizes the
+spares into free sites, and restores the start cells' statuses. It then
+routes every net that touches a new cell again. The clock leaves that gain
+a spare lose their extracted wires until they are routed, and estimated
+wires there shift the clock at the leaf's other sinks, so repair runs only
+after this route, on the extracted wires, and only if slew, load, setup or
+hold miss. Repair may not move or resize a start cell. The fill is put
+back last.
+
+The field's figures, planned on the 1.1 layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without spares
+     - With 77 groups
+   * - cells
+     - 96,921
+     - 97,999 (1,078 spares)
+   * - cell and macro area
+     - 20,466 um2
+     - 20,584 um2 (118 um2 of spares)
+   * - utilization (core 152.28 x 213.84 um, 32,564 um2)
+     - 62.85%
+     - 63.21%
+   * - spare area against the core
+     -
+     - 0.36% (at most 1%)
+   * - spare area against the free area (12,098 um2)
+     -
+     - 0.97%
+   * - farthest cell from a group
+     -
+     - 18.3 um planned, 20 um at most placed
+   * - leakage at TT
+     -
+     - 70 nW (estimate)
+
+The block's power is 112.8 mW at TT, so the leakage is lost in it. The 77
+flops' clock pins add 0.32% to the 24,085 flops' clock pins, so the
+dynamic power grows by less than that share.
+
+The 17 core_clk chains hold 1,060 to 1,068 flops. Each takes at most 12
+spares, so none grows past 1,080, and the shift time, which follows the
+longest chain, grows by at most 1.1%. The stage writes the new chain
+order, and the scan shift check traces the chains in the netlist. Each
+spare adds an inversion, because SDFHx1 has only QN, and the check takes
+every chain's polarity from the netlist.
+
+A metal-only change takes a spare as follows. The inputs that it needs are
+taken off ``spare_gNN_low`` and put on the change's nets, its output is
+connected, and the changed nets are routed again on M2 to M7. A flop that
+is taken keeps its clock, its scan enable and its place in the chain, and
+only its D moves off the tie net, so neither the tree nor the chains change.
+The placement and the base layers stay as they are. Every spare flop is a
+core_clk register, so a change that needs a register in cfg_clk or in an
+rx_clk domain cannot be made on the metal layers alone.
+
+The ECO-4 fix (the command stage cleared by the core refuse) takes two
+spares in the group beside each lane's command stage, group 72 for lane A
+and group 73 for lane B, and adds no cell:
+
+- the AND2 (``spare_gNN_and2``) goes in front of cmd_valid's D. The net
+  that drives D now drives the AND2's A, and its Y drives D over a new net;
+- the BUF (``spare_gNN_buf``) repeats the low-active core refuse and drives
+  the AND2's B over a new net. The refuse is driven by eco_core_refuse_nor
+  beside the core reset synchronizer and buffered toward the lanes in 1.1.
+  Lane A's BUF takes it from the buffered branch 19 um away, and lane B's
+  from eco_core_refuse_n itself, 44 um away.
+
+That rewires ten nets: each lane's old D net, the AND2 and BUF output nets
+and its tie net, and the two refuse nets, which gain a pin. The command
+stage then reads 0 from the third edge of a core reset, because the
+refuse rises at the second edge. The fix's own review must still check the
+setup slack on cmd_valid's D, which gains a gate and a few um of wire,
+the refuse branches' slew, and which commands granted just before a reset
+it cuts.
+
 Size
 ----
 
