@@ -200,6 +200,17 @@ module xcheck_tb;
   end
 
   // CONTROL OUTPUTS
+  // In a routed netlist each scan_out is the QN of its chain's last flop,
+  // often a data register that no reset defines, and it is read only while
+  // the chains shift. +routed leaves it out there.
+  bit routed = 1'b0;
+  initial begin
+    routed = $test$plusargs("routed");
+    if (routed) begin
+      $display("XCHECK NOTE: routed netlist, scan_out is not checked");
+    end
+  end
+
   localparam int CONTROL_COUNT = 11;
   localparam string CONTROL_NAMES [CONTROL_COUNT] = '{
     "fab_req_ready", "fab_wdata_ready", "fab_rdata_valid", "reg_ack",
@@ -219,7 +230,7 @@ module xcheck_tb;
     unknown[7] = $isunknown(tx_b_valid);
     unknown[8] = $isunknown(tx_clk_a);
     unknown[9] = $isunknown(tx_clk_b);
-    unknown[10] = $isunknown(scan_out);
+    unknown[10] = routed ? 1'b0 : $isunknown(scan_out);
     return unknown;
   endfunction
 
