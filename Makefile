@@ -3,11 +3,12 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
-# The hand-off views are those of the current release, the ECO layout.
-HANDOFF_FLOW_BUILD ?= build/eco/layout
+# The hand-off views are those of the current release, the spare layout.
+HANDOFF_FLOW_BUILD ?= build/spares/layout
 include flow/handoff.mk
 include flow/model_check.mk
 include eco/eco.mk
+include eco/spares.mk
 -include model/murphi/model.mk
 -include tools/equiv.mk
 -include tools/xcheck.mk
@@ -15,14 +16,15 @@ include eco/eco.mk
 -include tools/bench_sim.mk
 
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG = signoff/kirkwall_eco.toml
+SIGNOFF_CONFIG = signoff/kirkwall_spares.toml
 SIGNOFF_JOBS ?= 6
 PYTHON ?= python3
 PLATFORM_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-.PHONY: help ci selftests function early floorplan-check floorplan-check-selftest flow-gate flow-gate-selftest \
+.PHONY: help ci selftests function early floorplan-check floorplan-check-selftest spare-field spare-field-selftest \
+  flow-gate flow-gate-selftest \
   slvt-share slvt-share-selftest clock-report lane-summary port-insertion port-insertion-selftest \
-  path-classes scan-enable signoff signoff-1.0
+  path-classes scan-enable signoff signoff-1.1 signoff-1.0
 
 help:
 	@echo "make ci          what CI runs: function checks, the flow, the early check, the floorplan check, equivalence"
@@ -35,7 +37,10 @@ help:
 	@echo "make model-check the Liberty models against flat timing at SS and FF (build/model_check)"
 	@echo "make eco-layout  the release 1.1 ECO on the routed 1.0 layout (build/eco/layout); eco-gds adds its GDS"
 	@echo "make eco-source  the patched copy of the sources (build/eco/source) and its description"
-	@echo "make signoff     the 1.0 layout, the ECO on it, then the whole sign-off run of release 1.1"
+	@echo "make spare-layout the release 1.2 spare field on the 1.1 layout (build/spares/layout); spare-gds adds its GDS"
+	@echo "make spare-field the spare field's own check: groups, area, distance, keep-outs, ties and chains"
+	@echo "make signoff     the 1.0 layout, the 1.1 ECO and the spare field on it, then the whole sign-off run of release 1.2"
+	@echo "make signoff-1.1 the whole sign-off run of the 1.1 layout with its own configuration"
 	@echo "make signoff-1.0 the whole sign-off run of the 1.0 layout with its own configuration"
 
 # FUNCTION
@@ -59,6 +64,24 @@ floorplan-check-selftest:
 	@if $(PYTHON) checks/floorplan_check.py --def tests/cases/floorplan_bad.def --lef $(PLATFORM_LEFS) > build/floorplan_selftest.log 2>&1; then \
 	  echo "floorplan check passed a bad floorplan"; cat build/floorplan_selftest.log; exit 1; \
 	else echo "floorplan check fails on tests/cases/floorplan_bad.def, as it must"; fi
+
+# SPARE FIELD
+# The spare groups on their routed layout, against the plan and the scan
+# order of the layout that they were added to.
+spare-field: $(SPARE_FINAL_DEF)
+	$(PYTHON) checks/spare_field.py --def $(SPARE_LAYOUT)/final.def --lef $(PLATFORM_LEFS) --plan $(SPARE_PLAN) \
+	  --chains-before $(ECO_LAYOUT)/scan_chains.txt --chains-after $(SPARE_LAYOUT)/scan_chains.txt
+
+# The check must fail on a group with a missing cell, a spare in an SRAM
+# halo and a cell far from every group, and not because it cannot read them.
+spare-field-selftest: | build
+	@if $(PYTHON) checks/spare_field.py --def tests/cases/spare_field_bad.def --lef $(PLATFORM_LEFS) > build/spare_field_selftest.log 2>&1; then \
+	  echo "spare field check passed a bad field"; cat build/spare_field_selftest.log; exit 1; \
+	elif grep -q "missing group cells: 1" build/spare_field_selftest.log && \
+	  grep -q "spares in an SRAM halo: 1" build/spare_field_selftest.log && \
+	  grep -q "from the nearest group, above" build/spare_field_selftest.log; then \
+	  echo "spare field check fails on tests/cases/spare_field_bad.def, as it must"; \
+	else echo "spare field check failed for another reason"; cat build/spare_field_selftest.log; exit 1; fi
 
 # FLOW GATE
 # Misses may stand only in signoff/pending, and every unconstrained endpoint
@@ -149,6 +172,7 @@ path-classes: $(FINAL_GDS)
 # CI
 selftests: | build
 	$(MAKE) floorplan-check-selftest
+	$(MAKE) spare-field-selftest
 	$(MAKE) flow-gate-selftest
 	$(MAKE) slvt-share-selftest
 	$(MAKE) xcheck-selftest
@@ -165,29 +189,67 @@ ci: | build
 	$(MAKE) -j 2 --output-sync=target eco-gds eco-synth
 	$(ECO_SYNTH_CHECK) xcheck
 	$(ECO_LAYOUT_CHECK) floorplan-check
-	$(ECO_LAYOUT_CHECK) scan-shift
-	$(ECO_LAYOUT_CHECK) scan-shift-selftest
 	$(ECO_LAYOUT_CHECK) flow-gate-routed
-	$(ECO_LAYOUT_CHECK) slvt-share
-	$(ECO_LAYOUT_CHECK) equiv EQUIV_STAGE=fill
+	$(MAKE) spare-gds
+	$(SPARE_LAYOUT_CHECK) spare-field
+	$(SPARE_LAYOUT_CHECK) floorplan-check
+	$(SPARE_LAYOUT_CHECK) scan-shift
+	$(SPARE_LAYOUT_CHECK) scan-shift-selftest
+	$(SPARE_LAYOUT_CHECK) flow-gate-routed
+	$(SPARE_LAYOUT_CHECK) slvt-share
+	$(SPARE_LAYOUT_CHECK) equiv EQUIV_STAGE=fill
 
 build:
 	mkdir -p build
 
 # SIGN-OFF
-# Release 1.1 is the ECO layout, so make signoff builds the 1.0 layout, then
-# the ECO on it, and judges the ECO layout with its own configuration. The
-# project's checks of a routed layout read the ECO folder, and the -o
-# options keep make from rebuilding that folder as a flow folder. The clock
-# and lane reports read the wires that the sign-off run extracted. Every
-# step runs, and the target fails if any of them failed.
+# Release 1.2 is the spare layout, so make signoff builds the 1.0 layout,
+# the 1.1 ECO on it and the spare field on that, and judges the spare
+# layout with its own configuration. The project's checks of a routed
+# layout read the spare folder, and the -o options keep make from
+# rebuilding that folder as a flow folder. The clock and lane reports read
+# the wires that the sign-off run extracted. Every step runs, and the
+# target fails if any of them failed.
 SIGNOFF_OUT = build/signoff/kirkwall
 SIGNOFF_FLAGS ?=
 ECO_LAYOUT_CHECK = $(MAKE) FLOW_BUILD=$(ECO_LAYOUT) DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
   -o $(ECO_LAYOUT)/final.gds -o $(ECO_LAYOUT)/fill.odb -o $(ECO_SYNTH_NETLIST)
+SPARE_LAYOUT_CHECK = $(MAKE) FLOW_BUILD=$(SPARE_LAYOUT) DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
+  -o $(SPARE_LAYOUT)/final.gds -o $(SPARE_LAYOUT)/fill.odb -o $(ECO_SYNTH_NETLIST) -o $(SPARE_FINAL_DEF) \
+  -o $(SPARE_LAYOUT)/final.v
+# The spares are not in the synthesized netlist, so the four-state check
+# also runs on the routed 1.2 netlist, where scan_out is left out, and must
+# still fail there without the core reset.
+SPARE_XCHECK = $(SPARE_LAYOUT_CHECK) xcheck-netlist xcheck-selftest SYNTH_NETLIST=$(SPARE_LAYOUT)/final.v \
+  XCHECK_DIR=build/checks/xcheck_spares XCHECK_NETLIST_PLUSARGS=+routed
 ECO_SYNTH_CHECK = $(MAKE) FLOW_BUILD=$(ECO_SYNTH_BUILD) DESIGN_JSON=$(ECO_DESIGN_JSON) -o $(ECO_SYNTH_NETLIST)
 
 signoff:
+	$(MAKE) gds
+	$(MAKE) eco-gds eco-synth
+	$(MAKE) spare-gds
+	$(MAKE) handoff HANDOFF_FLOW_BUILD=$(SPARE_LAYOUT)
+	status=0; \
+	$(ECO_SYNTH_CHECK) xcheck || status=1; \
+	$(SPARE_XCHECK) || status=1; \
+	$(SPARE_LAYOUT_CHECK) spare-field slvt-share scan-shift bench-sim-netlist flow-gate-routed floorplan-check || status=1; \
+	$(SPARE_LAYOUT_CHECK) equiv EQUIV_STAGE=fill || status=1; \
+	$(MAKE) handoff-sdc-check-selftest HANDOFF_FLOW_BUILD=$(SPARE_LAYOUT) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SPARE_LAYOUT_CHECK) clock-report lane-summary port-insertion port-insertion-selftest path-classes scan-enable \
+	  CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
+	$(MAKE) model-check model-check-selftest HANDOFF_FLOW_BUILD=$(SPARE_LAYOUT) \
+	  MODEL_CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/%.spef || status=1; \
+	exit $$status
+
+# RELEASE 1.1
+# The 1.1 ECO layout keeps its own configuration. Its views go to the same
+# hand-off folder and are compared with those of views/1.1, so run it apart
+# from make signoff.
+SIGNOFF_CONFIG_1_1 = signoff/kirkwall_eco.toml
+SIGNOFF_OUT_1_1 = build/signoff/kirkwall_1_1
+
+signoff-1.1:
 	$(MAKE) gds
 	$(MAKE) eco-gds eco-synth
 	$(MAKE) handoff HANDOFF_FLOW_BUILD=$(ECO_LAYOUT)
@@ -196,11 +258,11 @@ signoff:
 	$(ECO_LAYOUT_CHECK) slvt-share scan-shift bench-sim-netlist flow-gate-routed floorplan-check || status=1; \
 	$(ECO_LAYOUT_CHECK) equiv EQUIV_STAGE=fill || status=1; \
 	$(MAKE) handoff-sdc-check-selftest HANDOFF_FLOW_BUILD=$(ECO_LAYOUT) || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_1_1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_1_1) || status=1; \
 	$(ECO_LAYOUT_CHECK) clock-report lane-summary port-insertion port-insertion-selftest path-classes scan-enable \
-	  CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
+	  CHECK_SPEF=$(SIGNOFF_OUT_1_1)/parasitics/SS.spef || status=1; \
 	$(MAKE) model-check model-check-selftest HANDOFF_FLOW_BUILD=$(ECO_LAYOUT) \
-	  MODEL_CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/%.spef || status=1; \
+	  MODEL_CHECK_SPEF=$(SIGNOFF_OUT_1_1)/parasitics/%.spef || status=1; \
 	exit $$status
 
 # RELEASE 1.0

@@ -64,14 +64,15 @@ name = "fakeregfile_64x64"
 model = ["model/fakeregfile_64x64.v"]
 
 # HAND-OFF VIEWS
-# The committed abstract and timing models must equal those that make
-# handoff writes from the layout under judgement.
+# The committed abstract and timing models of release 1.1 must equal those
+# that make handoff writes from the 1.1 layout. views/ itself holds those of
+# the current release.
 [[rebuilt]]
-committed = "views/kirkwall.lef"
+committed = "views/1.1/kirkwall.lef"
 built = "build/handoff/kirkwall.lef"
 
 [[rebuilt]]
-committed = "views/kirkwall_*.lib"
+committed = "views/1.1/kirkwall_*.lib"
 built = "build/handoff/kirkwall_*.lib"
 
 # MODES
