@@ -414,6 +414,35 @@ captures at a shorter period must leave scan_en that long, plus the flop's
 setup time, before the capture edge. Capture at the functional period is
 not a mode of this block and is not timed.
 
+Spare cells
+-----------
+
+Release 1.2 carries 77 groups of spare cells in the base layers, so that a
+later fix to the block can be made on the metal layers alone and the chip
+keeps its masks below M1. Each group holds INVx2, BUFx4, NAND2x1, NOR2x1,
+AND2x2, AND3x1, OR2x2, AOI21x1, OAI21x1, XOR2x2, AO21x1, one SDFHx1 scan
+flop and a tie-low and a tie-high cell, all RVT, named ``spare_gNN_NAME``.
+They stand on a grid of 7 by 10 points over the core, clear of the SRAMs
+and of the lane strips along the east edge, and beside the two lane clock
+gates, the two command stages, the core and cfg reset synchronizers and
+the register port. No standard cell lies more than 20 um from a group
+(*Kirkwall-SIL specification*, Spare cells, gives the rules and figures).
+
+Every spare input sits on its group's tie-low net and every gate output is
+open. Each spare flop is clocked from an ordinary core_clk leaf, has its D
+on the tie net and is a bit of a core_clk scan chain, so the chain lengths
+at the scan ports include the spares (1,060 to 1,079 flops on core_clk).
+The tester's patterns must count them: a spare flop shifts like any other
+bit and captures 0. Where the nearest chain link was far from its group,
+the flop stands beside that link, up to 40 um from its group.
+
+A metal-only change takes a spare by moving the inputs that it needs off
+the tie net onto the change's nets, connecting its output and routing the
+changed nets on M2 to M7. A spare flop that is taken keeps its clock, scan
+enable and chain position, so neither the clock tree nor the scan chains
+change. No spare flop is on cfg_clk or an rx_clk, so a fix that needs a
+register in those domains needs new placement.
+
 Bring-up
 --------
 

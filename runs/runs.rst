@@ -395,6 +395,127 @@ and macros. Commits are those of the RTL and flow that the run used.
      - 0 router
      - 15,784
      - *Release 1.1 sign-off*
+   * - spares-1
+     - draft of 00145ae
+     - spare field on the 1.1 layout with repair before the route: the estimated wires of the clock leaves that gained a spare shifted their sinks, so repair added 117 buffers for misses that were not there and moved one start cell by one site; one chain took 15 spares
+     - 98,116 routed
+     - +0.025 (router)
+     - 0.0
+     - +0.008 (router)
+     - not measured
+     - 0 router
+     - not measured
+     - *Release 1.2 sign-off*
+   * - spares-2
+     - draft of 00145ae
+     - route before repair, at most 12 spares a chain: 12 spares on one clock leaf with long branches, 27 slew violations on spare scan enables, hold 2.5 ps on that leaf after a repair of 9 cells
+     - 98,008 routed
+     - +0.006 (router)
+     - 0.0
+     - +0.003 (router)
+     - not measured
+     - 0 router
+     - not measured
+     - *Release 1.2 sign-off*
+   * - spares-3
+     - draft of 00145ae
+     - one spare a leaf and a scan enable net, lane strips blocked during legalization: no repair, but a far spare slowed a scheduler leaf by 6 ps
+     - 97,999 routed
+     - +0.013 (router)
+     - 0.0
+     - +0.008 (router)
+     - not measured
+     - 0 router
+     - not measured
+     - *Release 1.2 sign-off*
+   * - spares-4
+     - draft of 00145ae
+     - only leaves with 50 ps of setup and 12 ps of hold on their flops: links 77 um longer at the median; a spare SI branch on the QN of cmd_column[1] cost its port path 44 ps (-2.9 ps before the repair of one buffer)
+     - 98,000 routed
+     - +0.012 (router)
+     - 0.0
+     - +0.008 (router)
+     - not measured
+     - 0 router
+     - not measured
+     - *Release 1.2 sign-off*
+   * - spares-5
+     - draft of 00145ae
+     - the scan enable limit dropped: the same port path, setup 11.4 ps
+     - 98,000 routed
+     - +0.011 (router)
+     - 0.0
+     - +0.008 (router)
+     - not measured
+     - 0 router
+     - not measured
+     - *Release 1.2 sign-off*
+   * - spares-6
+     - draft of 00145ae
+     - a flop more than 5 um from its link stands beside the link's next flop: 59 of 77 flops away from their groups, timing as in 1.1
+     - 97,999 routed
+     - +0.026 (router)
+     - 0.0
+     - +0.008 (router)
+     - not measured
+     - 0 router
+     - not measured
+     - *Release 1.2 sign-off*
+   * - spares-7
+     - draft of 00145ae
+     - three spares a leaf, leaf margins 30 ps of setup and 10 ps of hold: 38 flops away from their groups
+     - 97,999 routed
+     - +0.026 (router)
+     - 0.0
+     - +0.008 (router)
+     - not measured
+     - 0 router
+     - not measured
+     - *Release 1.2 sign-off*
+   * - spares-8
+     - draft of 00145ae
+     - a reach of 8 um: 30 flops away from their groups; the sign-off command could not read the netlist (net and cell both named spare_gNN_tie_low)
+     - 97,999 routed
+     - +0.026 (router)
+     - 0.0
+     - +0.008 (router)
+     - not measured
+     - 0 router
+     - not measured
+     - *Release 1.2 sign-off*
+   * - spares-9
+     - draft of 00145ae
+     - tie net renamed: sign-off equiv and crossings passed, frozen logic failed on the 65 registers after a spare in its chain, structure failed on an [[allow]] entry that matched nothing, cells_added read 1,001; the own scan shift check failed on a spare between the core reset synchronizer's stages
+     - 97,999 routed
+     - +0.026 (router)
+     - 0.0
+     - +0.008 (router)
+     - not measured
+     - 0 router
+     - 15,901.7
+     - *Release 1.2 sign-off*
+   * - spares-10
+     - 00145ae
+     - synchronizer links left out: every own check passed, and the sign-off command's structure, frozen, crossings, equiv, electrical and slack checks passed with --only; the layout of release 1.2
+     - 97,999 routed
+     - +0.038 (sign-off)
+     - 0.0
+     - +0.006 (sign-off)
+     - not measured
+     - 0 router
+     - 15,901.7
+     - *Release 1.2 sign-off*
+   * - ci-8
+     - ea5372a
+     - .ci/run in a fresh clone, beside release-6's flow build (CI now builds 1.0, 1.1 and 1.2 and checks 1.2): passed in 21.5 minutes
+     - 97,999 routed
+     - not judged
+     - not judged
+     - not judged
+     - not measured
+     - 0 router
+     - 15,901.7
+     - *Release 1.2 sign-off*
 
 Pictures
 --------
