@@ -4,8 +4,8 @@ Kirkwall-SIL integration notes
 Kirkwall-SIL is one flat hardened block, one for each memory channel. These
 notes are for the chip that places twelve of them and for the PHY and
 fabric around each. Port timing and protocols are in *Kirkwall-SIL
-interface*. The figures here are those of release 1.1 (the functional ECO
-on the 1.0 layout, commit 071d41a), from its release run release-5: the
+interface*. The figures here are those of release 1.2 (the 1.1 layout with
+a field of spare cells, commit ea5372a), from its release run release-6: the
 sign-off command's report and the project's checks that ``make signoff``
 runs after it on the command's SPEF. Where a figure is release 1.0's (run
 release-1), it is marked.
@@ -13,8 +13,8 @@ release-1), it is marked.
 Views
 -----
 
-``make handoff`` writes every view of the release 1.1 layout (the ECO on
-the routed 1.0 layout) into build/handoff. The abstract and the timing
+``make handoff`` writes every view of the release 1.2 layout (the spare
+field on the routed 1.1 layout) into build/handoff. The abstract and the timing
 models are also committed in views/. They are generated files, which
 ``make handoff`` rewrites and the sign-off command holds equal to the ones
 just rebuilt. The netlists, constraints, SPEF and GDS stay in build/handoff
@@ -181,7 +181,7 @@ cross a strap of the other net.
 The static IR drop limit of the specification is 2% on each rail for the
 chip and the block together, since their drops add. Sign-off feeds each net
 at the block pins on their highest layer, because the sign-off
-configuration names no power sources. In release-5 it held each of the
+configuration names no power sources. In release-6 it held each of the
 seven M9 straps of each net at the ideal supply (0.70 V at TT) over its
 whole length, at 112.8 mW on the workload. The block's share and what is
 left for the chip are:
@@ -190,7 +190,7 @@ left for the chip are:
    :header-rows: 1
 
    * - Rail
-     - Block, release-5
+     - Block, release-6
      - Worst point in the block
      - Left for the chip's grid
    * - VDD
@@ -230,11 +230,11 @@ Each placement must keep the following.
   each 9.2 um gap between straps leaves 7.2 um, about 90 tracks at the
   0.08 um pitch.
 - The block's extraction had nothing above M7 but its own straps. Wires
-  that the chip routes over it add coupling that the release-5 margins do
+  that the chip routes over it add coupling that the release-6 margins do
   not include, so the chip's own timing must use its own extraction.
 - Hold inside the block is met by 6.2 ps at FF on a scan stitch and by
-  10.8 ps on the worst register-file path (release-5, *Release 1.1
-  sign-off*; the same in release-1). The slews at the pins and the wires over
+  10.8 ps on the worst register-file path (release-6, *Release 1.2
+  sign-off*; the same in release-5 and release-1). The slews at the pins and the wires over
   the block differ in the chip, so a flat run of the chip should confirm
   hold inside each copy.
 - Only the R0 orientation was laid out and signed off. The flow places
@@ -264,7 +264,7 @@ Clock insertion at the port registers
 The table gives the clock arrival at the clock pins of the registers that
 paths from a port group's inputs end at, or that paths to its outputs start
 from. Clocks are propagated from their clock port through the block's tree,
-with the wires that the sign-off command extracted in release-5 and without derates (rising edge,
+with the wires that the sign-off command extracted in release-6 and without derates (rising edge,
 late arrival). ``make port-insertion`` writes these figures, and ``make
 signoff`` runs it after the sign-off command. It fails when a group finds
 no register or a clock pin has no extracted wire.
@@ -284,21 +284,21 @@ no register or a clock pin has no extracted wire.
    * - fabric (fab_*)
      - core_clk
      - 2,022
-     - 212.9
-     - 218.5
-     - 225.5
-     - 131.8
+     - 213.0
+     - 218.6
+     - 226.7
+     - 131.9
      - 141.1
-     - 147.9
+     - 149.0
    * - command (cmd_*, cmd_slot_phase)
      - core_clk
      - 67
-     - 212.6
-     - 219.0
-     - 226.3
-     - 139.3
-     - 143.8
-     - 151.6
+     - 213.8
+     - 219.7
+     - 228.4
+     - 140.2
+     - 144.2
+     - 151.7
    * - register (reg_*)
      - cfg_clk
      - 108
@@ -306,47 +306,47 @@ no register or a clock pin has no extracted wire.
      - 107.3
      - 108.6
      - 64.7
-     - 67.6
+     - 67.7
      - 69.0
    * - lane A TX launch
      - core_clk, lane A branch
      - 330
-     - 218.7
-     - 220.4
-     - 221.6
-     - 143.0
-     - 145.5
-     - 147.4
+     - 218.8
+     - 220.5
+     - 221.7
+     - 143.1
+     - 145.6
+     - 147.5
    * - lane B TX launch
      - core_clk, lane B branch
      - 330
-     - 217.2
-     - 220.5
-     - 223.9
-     - 141.4
-     - 144.4
-     - 147.0
+     - 217.6
+     - 220.9
+     - 224.2
+     - 141.6
+     - 144.6
+     - 147.2
    * - lane A RX capture
      - rx_clk_a
      - 330
-     - 190.3
-     - 194.2
-     - 199.6
-     - 128.1
-     - 130.1
-     - 132.6
+     - 189.9
+     - 194.0
+     - 199.2
+     - 127.8
+     - 129.8
+     - 132.2
    * - lane B RX capture
      - rx_clk_b
      - 330
-     - 164.5
-     - 169.8
-     - 175.3
-     - 95.2
+     - 164.4
+     - 169.7
+     - 175.2
+     - 95.1
      - 99.6
-     - 102.3
+     - 102.2
 
 The chip balances its core_clk tree so that its registers facing the
-fabric and the command port see the clock about when these do, 218.5 ps
+fabric and the command port see the clock about when these do, 218.6 ps
 after the block's core_clk pin at SS and 141.1 ps at FF. Any difference
 uses up part of the port budgets of *Kirkwall-SIL interface*. The lane
 windows are counted at the pins against the lane clocks, so the PHY needs
@@ -356,7 +356,7 @@ sit against the clock pins.
 Lane timing at the pins
 -----------------------
 
-Worst margin of each lane against its window in release-5, from ``make
+Worst margin of each lane against its window in release-6, from ``make
 lane-summary`` (see *Kirkwall-SIL lane summary*). The late side is the
 setup check and the early side the hold check, with the 5% derates.
 
@@ -377,22 +377,22 @@ setup check and the early side the hold check, with the 5% derates.
      - 70.3
    * - A
      - RX
-     - 267.6
-     - 61.2
-     - 284.0
-     - 118.0
+     - 267.2
+     - 61.6
+     - 283.7
+     - 118.4
    * - B
      - TX
      - 49.7
      - 42.3
      - 47.5
-     - 68.3
+     - 68.4
    * - B
      - RX
-     - 256.8
+     - 256.7
      - 81.5
-     - 261.7
-     - 149.4
+     - 261.6
+     - 149.5
 
 Scan
 ----
@@ -409,7 +409,7 @@ is timed in the shift mode as an input with the same 5 ns budget against
 each chain clock, so the tester may switch it up to 5 ns before the next
 rising edge of the shift clocks, and that edge can be the capture edge. No
 extra settle cycles are needed at 100 MHz. Its tree reaches the latest
-enable 1.75 ns after the pin at SS (release-5, as in release-1), so a tester that
+enable 1.75 ns after the pin at SS (release-6, as in release-1), so a tester that
 captures at a shorter period must leave scan_en that long, plus the flop's
 setup time, before the capture edge. Capture at the functional period is
 not a mode of this block and is not timed.
@@ -551,10 +551,10 @@ sign-off run's own SPEF.
 
 The differences below are the slack of the model less the flat slack, from
 the views of the route-6 layout (release-1) written from OpenROAD's
-extraction, so a negative figure is a pessimistic model. The 1.1 views
-were checked against these rows in release-5 and every difference above
-5 ps was among them: at SS the TX lanes -32.6 ps, reg_wdata[0] hold
--18.2 ps and reg_addr[4] setup -6.0 ps; at FF the TX lanes -19.9 ps and
+extraction, so a negative figure is a pessimistic model. The 1.2 views
+were checked against these rows in release-6 and every difference above
+5 ps was among them: at SS the TX lanes -32.7 ps, reg_wdata[0] hold
+-18.2 ps and reg_addr[5] setup -6.0 ps; at FF the TX lanes -19.9 ps and
 reg_wdata[0] hold -8.5 ps.
 The slacks themselves are not sign-off figures, because the budgets count
 from the clock ports.

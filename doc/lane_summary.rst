@@ -20,35 +20,34 @@ is the setup check and the early side the hold check.
 Worst margins
 -------------
 
-Release 1.1, the functional ECO on the release 1.0 layout (commit
-071d41a), timed by ``make lane-summary`` on the SPEF of the sign-off
-command in the release run release-5. The same figures came from the
-extraction of the hand-off views before it (run eco-check-6). SS is 0.63 V and 100 C, FF is 0.77 V and 0 C. Margins are in ps, and
-the worst pins or flops are those at SS.
+Release 1.2, the 1.1 layout with its field of spare cells (commit
+ea5372a), timed by ``make lane-summary`` on the SPEF of the sign-off
+command in the release run release-6. SS is 0.63 V and 100 C, FF is 0.77 V
+and 0 C. Margins are in ps, and the worst pins or flops are those at SS.
 
 ====  ====  ========  =========  ========  =========  ==================================
 Lane  Path  Late, SS  Early, SS  Late, FF  Early, FF  Worst at SS (late, early)
 ====  ====  ========  =========  ========  =========  ==================================
 A     TX    50.2      45.9       47.7      70.3       tx_a_data[162], tx_a_data[302]
-A     RX    267.6     61.2       284.0     118.0      captured_valid, captured_data[311]
-B     TX    49.7      42.3       47.5      68.3       tx_b_data[132], tx_b_data[260]
-B     RX    256.8     81.5       261.7     149.4      captured_valid, captured_data[11]
+A     RX    267.2     61.6       283.7     118.4      captured_valid, captured_data[311]
+B     TX    49.7      42.3       47.5      68.4       tx_b_data[132], tx_b_data[260]
+B     RX    256.7     81.5       261.6     149.5      captured_valid, captured_data[11]
 ====  ====  ========  =========  ========  =========  ==================================
 
 Every lane meets its window at both corners. The TX lanes are the tightest,
 42.3 to 50.2 ps at SS, set by the spread of the launch flops'
 clock-to-output and port buffers against the forwarding cells. The RX
 capture flops sit beside their pins, so read data reach them early against
-the lane clock tree, and the early side (hold) binds, 61.2 ps at SS on
+the lane clock tree, and the early side (hold) binds, 61.6 ps at SS on
 lane A.
 
-Release 1.0 (run release-1) had the same TX margins at both corners, and
-267.7, 61.5, 284.0 and 118.2 on lane A's RX path and 149.5 on lane B's
-early side at FF, so the ECO moved no margin by more than 0.3 ps. It adds
-no cell or load between the launch flops and the pins, and none on the
-lane clock branch: it changes the lane clock gate's enable and the
-tx_valid flop's input. The RX figures move with the coupling of the wires
-that the ECO rerouted.
+Release 1.1 (run release-5) had the same TX margins at both corners. No
+spare stands in the lane strips or on a lane branch, so the field adds no
+cell or load between the launch flops and the pins. The RX early sides
+rose by up to 0.4 ps, and the RX late sides fell by 0.1 to 0.4 ps (lane A
+267.6 to 267.2 ps at SS). That fall comes from the rx_clk_a tree: the wire
+that the stage rerouted beside its trunk adds 0.02 fF of coupling there,
+and the capture clock of captured_valid arrives 0.34 ps earlier.
 
 The SRAMs have a typical view only, which does not enter these lane paths.
 
@@ -56,9 +55,9 @@ Lane clocks
 -----------
 
 Every lane tree meets the specification's 60 ps of skew and 380 ps of
-insertion in release-5 (``make clock-report``). On the same extraction,
-``make port-insertion`` finds a spread of 2.9 ps (lane A) and 6.8 ps
-(lane B) across the launch flops at SS, and 9.3 ps and 10.8 ps across the
+insertion in release-6 (``make clock-report``). On the same extraction,
+``make port-insertion`` finds a spread of 2.9 ps (lane A) and 6.6 ps
+(lane B) across the launch flops at SS, and 9.2 ps and 10.8 ps across the
 capture flops. The clock arrival at these flops is given with the port
 registers in *Kirkwall-SIL integration notes*, Clock insertion at the port
 registers.

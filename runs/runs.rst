@@ -516,13 +516,38 @@ and macros. Commits are those of the RTL and flow that the run used.
      - 0 router
      - 15,901.7
      - *Release 1.2 sign-off*
+   * - release-6
+     - ea5372a
+     - clean checkout, make signoff with --release on spares-10 (six sign-off jobs, 205 minutes): SIGNOFF PASS, 31 passed (frozen 7 of 7, goals 12 of 12, record 19 of 19, slack 36 of 36, electrical 13 of 13), and every own check passed; 1.0, 1.1 and 1.2 final DEFs rebuilt byte for byte; the release run of 1.2
+     - 76,313 synthesized, 97,999 routed
+     - +0.038 (sign-off)
+     - 0.0
+     - +0.006 (sign-off)
+     - 0
+     - 0 router, drc passed
+     - 15,901.7
+     - *Release 1.2 sign-off*
+   * - rerun-1.1
+     - ea5372a
+     - clean checkout, make signoff-1.1 with --release and two sign-off jobs beside release-6: own checks before the command passed, 23 sign-off checks passed, still running (shift audit, drc, gatesim, mutants) when this table was written; no verdict
+     - 76,313 synthesized, 96,921 routed
+     - +0.038 (sign-off)
+     - 0.0
+     - +0.006 (sign-off)
+     - not measured
+     - not judged
+     - 15,784
+     - *Release 1.2 sign-off*
 
 Pictures
 --------
 
-The pictures in runs/images are of route-6, which the sign-off run of the
-final commit rebuilt unchanged. They are made by ``make unit_picture``,
-``make final_picture`` and ``make congestion_picture``.
+The pictures placement.png, routed.png and congestion.png in runs/images
+are of route-6, the 1.0 layout, which release-6 rebuilt unchanged. They are
+made by ``make unit_picture``, ``make final_picture`` and ``make
+congestion_picture``. eco_cells.png shows the cells that the release 1.1
+ECO added (``make eco-cell-picture``), and spare_field.png is described
+below.
 
 - placement.png: the placed design, every register coloured by its unit
   and the logic between registers by the unit of its nearest registers,
@@ -530,6 +555,11 @@ final commit rebuilt unchanged. They are made by ``make unit_picture``,
   PHY lanes on the east edge with the TX and RX strips along them.
 - routed.png: the routed layout with the supply nets, M8, M9 and fill
   hidden. The M7 and M6 signal wiring covers most of the block.
+- spare_field.png: the 77 spare groups of release 1.2 (``make
+  spare-field-picture``, layout spares-10 as release-6 rebuilt it) over the
+  cells of the 1.1 layout, each group a red ring at the centre of its
+  gates, and in blue the 30 spare flops that stand beside their chain
+  links, away from their groups.
 - congestion.png: gcell usage of a global route of route-6's global-route
   database in OpenROAD with the flow's layer settings (1.078 m of
   wire and no overflow, against 1.094 m and no overflow in the flow's own
