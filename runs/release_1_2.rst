@@ -95,9 +95,11 @@ each judged on the stage's own timing and the checks that it reached:
 - spares-8 and spares-9 met the sign-off command early, with --only and
   their own folders. The tie net had the tie cell's name, which the
   command's netlist reader refuses (structure, crossings and frozen could
-  not run); it is now spare_gNN_low. Then equiv, crossings and structure
-  passed, frozen logic failed on 65 registers whose SI now comes from a
-  spare, and cells_added read 1,001 (see below). The project's scan shift
+  not run); it is now spare_gNN_low. Then equiv and crossings passed,
+  structure failed only on the planned [[allow]] entry, which matched
+  nothing, frozen logic failed on 65 registers whose SI now comes from a
+  spare, and cells_added read 1,001 (see below). With the configuration
+  changed, structure, frozen and equiv passed on the same layout. The project's scan shift
   check failed on spares-9: one spare had joined the link between the core
   reset synchronizer's two stages, which must shift as one unit.
 - spares-10 keeps synchronizer links out of the choice. Every own check
@@ -115,8 +117,10 @@ flop after each spare, whose SI now comes from the spare, as a changed
 start register, and the spare prefix cannot name those 65 registers. The
 equivalence checks judge the function instead.
 
-The goals were derived from the plan before the first layout, and one was
-wrong. cells_added was set to 1,078 to 1,232, but the command counts a cell
+The goals were derived from the plan's figures alone (groups, cells, new
+scan links, rewired nets). The configuration was written after the stage's
+first layouts, spares-1 to spares-8, but before the command first measured
+a layout, and no goal was fitted to a measured figure. One was wrong. cells_added was set to 1,078 to 1,232, but the command counts a cell
 by its connections, and each group's tie-high cell has none until a change
 takes it, so the figure reads 13 a group. The goal is now 1,001 to 1,155,
 the same rule on 13 cells a group. The structure check reports no constant
