@@ -538,6 +538,17 @@ and macros. Commits are those of the RTL and flow that the run used.
      - not judged
      - 15,784
      - *Release 1.2 sign-off*
+   * - ci-9
+     - ad9e782
+     - .ci/run in a fresh clone of the commit that records release 1.2's sign-off, beside rerun-1.1: passed in 18.9 minutes
+     - 97,999 routed
+     - not judged
+     - not judged
+     - not judged
+     - not measured
+     - 0 router
+     - 15,901.7
+     - *Release 1.2 sign-off*
 
 Pictures
 --------
