@@ -277,20 +277,22 @@ all in the flops' clock pins (clock power 7.451 to 7.481 mW, sequential
 Release 1.1 configuration
 -------------------------
 
-The 1.1 configuration was started whole beside release-6 as run
-rerun-1.1: a second clean clone of ea5372a with its own empty build
-folder, ``make signoff-1.1 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2``, from
-05:28, with two sign-off jobs so that both runs stay inside the machine's
-48 GB (peak 34.3 GB used, with a CI run beside them early on) and with oom_score_adj 1000, so that a
-shortage would end it and not the release run. It rebuilt the 1.1 layout
-and passed its own checks ahead of the command. When this record was
-written the command had passed 23 of its checks (lock, rebuilt 4 of 4
-against views/1.1, frozen 7 of 7, equiv, rtl, slack 36 of 36, electrical
-13 of 13, power, ir, bench 18 of 18, coverage and the rest), and was still
-running the exceptions check's audit of the shift mode, the drc, gatesim
-and mutant checks, with the goals, record and the own checks after it to
-come. Its verdict is not known at this commit, so 1.1 stands signed off by
-release-5 alone, and rerun-1.1 is not a second sign-off of it.
+The 1.1 configuration was run whole beside release-6 as run rerun-1.1: a
+second clean clone of ea5372a with its own empty build folder, ``make
+signoff-1.1 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2``, 05:28 to 11:13 (345
+minutes), exit 0, with two sign-off jobs so that both runs stay inside the
+machine's 48 GB (peak 34.3 GB used, with a CI run beside them early on) and
+with oom_score_adj 1000, so that a shortage would end it and not the
+release run. It rebuilt the 1.1 layout byte for byte (2a3f5e2f...) and
+ended with ``SIGNOFF PASS kirkwall: 31 passed; not applicable: antenna,
+levels, faults``: rebuilt 4 of 4 against views/1.1, frozen 7 of 7, goals 12
+of 12, record 19 of 19, and every figure of its report equal to
+release-5's (setup 37.805 ps, hold 6.177 ps, power 112.77 mW, cells_added
+13, nets_rerouted 127). Every own check before and after the command
+passed. The two audits of the exceptions check took most of its time,
+since with two jobs they ran one after the other. The sign-off landed with
+commit 7f52fa3 before this run had ended, and this paragraph was added
+after it.
 
 What failed or went unchecked
 -----------------------------

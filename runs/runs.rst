@@ -529,7 +529,7 @@ and macros. Commits are those of the RTL and flow that the run used.
      - *Release 1.2 sign-off*
    * - rerun-1.1
      - ea5372a
-     - clean checkout, make signoff-1.1 with --release and two sign-off jobs beside release-6: own checks before the command passed, 23 sign-off checks passed, still running (shift audit, drc, gatesim, mutants) when this table was written; no verdict
+     - clean checkout, make signoff-1.1 with --release and two sign-off jobs beside release-6 (345 minutes): SIGNOFF PASS, 31 passed, record 19 of 19 with every figure equal to release-5's, and every own check passed
      - 76,313 synthesized, 96,921 routed
      - +0.038 (sign-off)
      - 0.0
