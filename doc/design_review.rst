@@ -135,8 +135,8 @@ earlier one, the earlier row stands for release 1.0.
    * - ECO-4
      - cmd_x_valid is unknown after edges 3 and 4 at power-up and defined from edge 5, although the interface gives edge 3, because the command stage is cleared by the delayed TX reset and its input by the core reset at edge 4.
      - medium
-     - Not changed in release 1.1, which changes no other port, and whose cells stay beside the lanes. The interface now gives edge 5 for cmd_x_valid. Clearing the command stage with core_refuse is left open.
-     - open for the fix; covered by the bench's cmd_x_valid check in every run (0, not unknown, from edge 5 of each core reset to the fourth edge after its rise, power-up with rst_cfg_n late included), passing on the patched RTL in the simulator (run tb-eco4); an RTL copy that drives the command stage unknown under the delayed TX reset fails it at edge 11 in all 12 runs. A copy whose command stage holds its value under that reset, instead of clearing, passes every run in four states and from two random starts (a listed miss): the stage is already 0 from edge 5 when the delayed reset asserts at edge 10, and it differs only from a power-up state in which the delayed reset chain starts high while the stage holds a 1
+     - Not changed in release 1.1, which changes no other port, and whose cells stay beside the lanes. The interface gave edge 5 for cmd_x_valid. Release 1.3 clears the command stage with core_refuse as a metal-only change (rows ECO4-1 to ECO4-7), and the interface gives edge 3.
+     - the release 1.3 bench, which checks edge 3 (see the release 1.3 run record); in releases 1.1 and 1.2 covered by the bench's cmd_x_valid check in every run (0, not unknown, from edge 5 of each core reset to the fourth edge after its rise, power-up with rst_cfg_n late included), passing on the patched RTL in the simulator (run tb-eco4); an RTL copy that drives the command stage unknown under the delayed TX reset fails it at edge 11 in all 12 runs. A copy whose command stage holds its value under that reset, instead of clearing, passes every run in four states and from two random starts (a listed miss): the stage is already 0 from edge 5 when the delayed reset asserts at edge 10, and it differs only from a power-up state in which the delayed reset chain starts high while the stage holds a 1
    * - ECO-5
      - A plain flop for the delayed lane bit cannot be loaded by scan, so in capture the lane clock gate's enable is untestable.
      - low
@@ -227,3 +227,87 @@ layouts of the stage, as the release 1.2 run record says.
      - low
      - The totals are corrected (70 nW for the field) and marked as an estimate.
      - none needed
+
+Release 1.3 change
+------------------
+
+The plan of the release 1.3 change (*Kirkwall-SIL specification*, Release
+1.3 change) was read against the requirements, the specification and the
+interface by working edges through it, with short simulator runs of the
+patched RTL and of the routed 1.2 and 1.3 netlists, static timing of both
+routed layouts with the router's extraction, and a comparison of the nets
+in both layouts' DEF. The layout read was the stage's first (run metal-2),
+which took lane A's refuse from the TX lanes' branch. Edges count rising
+core_clk edges from the first that samples rst_core_n low (edge 1), and
+R1 is the first that samples it high again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO4-1
+     - The plan bounded nets_rerouted at 50, ten rewired nets and four neighbours each. On metal-2 the wiring of 64 nets differs from the 1.2 layout in the DEF: 4 new nets, 6 rewired ones and 54 neighbours that the detailed router moved while it cleared its first-pass violations, among them two core_clk nets and two command port nets. The early goals check of the sign-off command read 63 and failed. The stage's own figure counted only the nets that it rewired.
+     - high
+     - The refuse is now taken from the NOR's own net, and lane A's BUF repeats lane B's, so the TX lanes' branch (170 um) is no longer routed again (ECO4-3). The bound is derived again from the rerouted wire length at twice the rate seen on metal-2 (90, with the derivation in the sign-off configuration), and the plan says that neighbours move, clock and port nets among them. The stage reports the nets that it rewired and leaves the count of rerouted nets to the sign-off command.
+     - the goals check of the 1.3 sign-off run; the router moved 9 neighbours on metal-3 (DEF comparison)
+   * - ECO4-2
+     - Power-up with rst_cfg_n asserted only after rst_core_n rises. Once the core reset ends, the register file sends its parameters to the core if CTRL.PARAMS_VALID reads 1, and that flop has not been reset. A four-state run of the routed 1.3 netlist from an unknown start shows fab_req_ready unknown from edge 190, 24 edges after R1, and the 1.2 netlist does the same. The core could then take unknown parameters and command with unknown bank timing until the cfg reset acts. The RTL run passes because the register file's conditions take the unknown as false. Not caused by 1.3.
+     - medium
+     - The interface (Resets) requires rst_cfg_n to assert before rst_core_n is released at power-up, and says that otherwise fab_req_ready and cmd_x are undefined until the cfg reset has acted. The integration notes repeat it. A circuit fix needs a cfg_clk register, which the spare field lacks (SP-4).
+     - none in the bench, whose power-up runs assert rst_cfg_n late and run the RTL; open
+   * - ECO4-3
+     - The plan's figures disagreed with metal-2. Setup through the refuse to lane A's D was 294.2 ps, not over 350, because lane A's BUF hung on the TX lanes' branch behind load_slew30066 and saw 193 ps of slew. That branch's far pins reached 277 ps of slew against 207 ps in 1.2 (the limit is 320 ps), and its other endpoints lost 31 to 41 ps of setup (the lane B clock gate enable 263.4 to 222.4 ps, tx_b_valid 374.4 to 334.1 ps, tx_a_valid 407.5 to 376.8 ps).
+     - low
+     - The change no longer touches the branch. The plan gives the figures for the new wiring, derived before its layout, and the run record sets each against the layout.
+     - the stage's log on metal-3 (358.0 and 420.0 ps through the refuse); the sign-off slack and electrical checks
+   * - ECO4-4
+     - The texts named the dropped commands by different edges: the plan by 3 and 4, the bench comments by 2 and 3, the RTL comment as those of the two edges before the core logic enters reset (1 and 2). The interface said that commands granted before the logic enters reset still reach cmd_x, although the grant registered at edge 3, picked before it, is dropped. The integration notes placed the writes without data from two edges before the fall, which reads as four commands, not five. While cmd_x_valid is 0 at edges 3 and 4 the other command fields still show the dropped grant, and the interface did not say that they are undefined.
+     - low
+     - Every text names a command by the edge that puts it, or would have put it, on cmd_x: commands up to edge 2 leave, those of edges 3 and 4 are dropped, and writes at edges -2 to 2, five at most a lane, carry no data. The interface says that the command fields are undefined while cmd_x_valid is 0.
+     - bench runs power_up, reset_core and resets
+   * - ECO4-5
+     - A line's sectors are granted in different cycles. With sector 0 commanded at edge -3, its data leaves at edge 2, while sector 1, commanded at edges -2 to 2 or dropped at 3 or 4, is never written, so the DRAM line holds one new and one old sector. The integration notes said that the lines of those writes keep their old data. This dates from release 1.1.
+     - low
+     - The interface and the integration notes say that each sector of a line being written across a core reset may be old or new, so software writes again every line that it wrote just before a core reset.
+     - bench runs power_up and reset_core, whose memory model takes back each cut sector on its own
+   * - ECO4-6
+     - The power_up run's start-state block is compiled only where RTL_START_STATE is defined, and no bench run defined it. Its stand-in, a run from all ones, starts with the reset synchronizer's stages at 1, so refuse is high from time 0 and the stage is cleared at edge 1, and a stage at 1 with refuse low until edge 2 never happens in a two-state run.
+     - low
+     - See the bench entry of the release 1.3 run record.
+     - see the bench entry of the release 1.3 run record
+   * - ECO4-7
+     - The plan said that the change is made on the metal layers and routes on M2 to M7. The changed nets also differ in VIA12 cuts, whose cell holds M1 enclosures, so a mask order for M2 to M7 alone would leave the spares' inputs open.
+     - low
+     - The plan says that the masks start at M1, and the run record keeps the per-layer comparison of the 1.2 and 1.3 GDS (make metal-gds-diff): M1 to M7 and V1 to V6 differ, and no cell below the top does.
+     - make metal-gds-diff on the release run's GDS
+
+Points raised and not worked to a failing case:
+
+- In every power-up run the reviewer made, cmd_x_valid was unknown after
+  edges 1 and 2 and 0 from edge 3: the RTL in four states from an unknown
+  start, from zeros, from ones, from two random starts and with the
+  delayed TX reset chain and both stages set, and the routed 1.3 netlist
+  from an unknown start and from ones. The routed 1.2 netlist shows
+  cmd_x_valid unknown after edges 3 and 4, which is what the change removes.
+- Through three core resets of the power_up run, the 1.2 and 1.3
+  schedulers agree after edge 4 in every traced register (grants, command
+  fields, write-buffer and read-grant valids, the quiet-time window and
+  flag, the rank and turnaround timers), so a dropped command leaves no
+  trace.
+- The first command after a release came at R123 or later in the power_up
+  and resets runs, and at R158 or later in reset_core, so no grant is lost
+  or doubled at release.
+- No scan input, scan enable or clock connection is among the changed
+  connections, so the chains do not change, and both AND2 inputs can be
+  set in capture.
+- No timing exception names the refuse nets or the reset synchronizer's
+  outputs, so the new paths are timed as single-cycle paths.
+- The cmd_x_valid port paths keep 247.5 and 176.8 ps of setup and 85.0 and
+  102.5 ps of hold on metal-2 with the router's extraction.
+- Each group's tie cell still drives 22 inputs (13.7 to 18.6 fF), and the
+  tie cell has no load limit.

@@ -477,15 +477,24 @@ Reset behaviour seen by the chip
 --------------------------------
 
 - A core reset discards every accepted request that has not returned. The
-  fabric must treat them as lost. Write commands that reach cmd_x from two
-  edges before the reset pin falls have no data on tx_x (tx_x_valid stays
-  low in their slots), so the PHY must drop a write whose data slot shows
-  tx_x_valid low, and the DRAM lines of those writes keep their old data.
-  Release 1.0 still sent that data.
+  fabric must treat them as lost. Write commands that reach cmd_x from the
+  third edge before the core reset pin is sampled low (edge -2) to the
+  second edge after it have no data on tx_x (tx_x_valid stays low in their
+  slots), at most five a lane from release 1.3 and seven before. The PHY
+  must drop a write whose data slot shows tx_x_valid low. A line's two
+  sectors are commanded apart, so a line written across the reset may be
+  left with one sector new and one old, and software must write again
+  every line that it wrote just before a core reset. Release 1.0 still sent
+  that data.
+- At power-up rst_cfg_n must assert before rst_core_n is released, or no
+  request may be offered until the cfg reset has ended. Otherwise the core
+  may take unknown parameters from CTRL, and fab_req_ready and cmd_x are
+  undefined until the cfg reset acts.
 - tx_x_valid is low from the third core_clk edge of a core reset, also at
   power-up before any cfg reset, so a PHY that leaves reset first sees no
-  write data. cmd_x_valid is defined only from the fifth edge at power-up,
-  so the PHY must ignore cmd_x until then.
+  write data. From release 1.3 cmd_x_valid is 0 from the third edge as
+  well; releases 1.1 and 1.2 defined it only from the fifth edge at
+  power-up, so a PHY paired with them must ignore cmd_x until then.
 - Clearing a LANE_x_ON bit stops that lane's clock one cycle later with
   tx_x_valid low. Writes in flight on the lane are not sent, so the chip
   clears a lane bit only when the subchannel has no writes in flight.

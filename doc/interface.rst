@@ -500,12 +500,21 @@ setup window may be sampled one edge later, and every count then moves by
 one.
 
 At power-up the outputs are undefined until the reset has acted. The
-request and write-data ports hold their reset values from edge 3, the
-command port (cmd_x_valid) from edge 5, and the return port
-(fab_rdata_valid and the lines with it) from edge 4, because its register
-is cleared by the reset that edge 3 asserts. cmd_x_valid comes from a
-stage that the delayed TX reset clears, fed by grants that the core reset
-stops at edge 4, so it is unknown after edges 3 and 4.
+request and write-data ports and the command port (cmd_x_valid) hold their
+reset values from edge 3, and the return port (fab_rdata_valid and the
+lines with it) from edge 4, because its register is cleared by the reset
+that edge 3 asserts. cmd_x_valid is 0 from edge 3 until the fourth edge
+after rst_core_n rises, whatever the block held at power-up. While
+cmd_x_valid is 0 the other command fields are undefined.
+
+At power-up rst_cfg_n must assert before rst_core_n is released. After a
+core reset that ends before the cfg reset has ever asserted, CTRL is still
+unknown, so the core may take an unknown parameter set, and fab_req_ready
+and cmd_x are undefined until the cfg reset has acted.
+
+Releases 1.1 and 1.2 defined cmd_x_valid only from edge 5, because its
+stage was cleared by the delayed TX reset alone and fed by grants that the
+core reset stops at edge 4.
 
 tx_x_valid is low from edge 3, whatever CTRL holds and whenever rst_cfg_n
 asserts, and stays low until the first write data after the reset is due.
@@ -531,7 +540,7 @@ alone.
      - What a reset of this domain alone does
    * - rst_core_n
      - 64 core_clk cycles
-     - discards every queued request and every line in the write and return buffers; accepted requests that have not returned get no response; commands granted before the core logic enters reset still reach cmd_x, the last at edge 4, but tx_x_valid is low from edge 3, so a write command that edge -2 or a later edge puts on cmd_x (edge 0 being the last edge before the fall) has no data on tx_x, and the PHY must not write that burst (a read command granted just before the reset may still appear, and its data is dropped); clears the crossing FIFOs and DROP and PARITY counters; clears the core's copy of the parameters, which the register file sends again unasked
+     - discards every queued request and every line in the write and return buffers; accepted requests that have not returned get no response; commands leave on cmd_x up to edge 2, and the grants that would have left at edges 3 and 4 are dropped, with no response to their requests; tx_x_valid is low from edge 3, so a write command that edge -2 or a later edge puts on cmd_x (edge 0 being the last edge before the fall) has no data on tx_x, at most five a lane, and the PHY must not write that burst; each sector of a line is commanded on its own, so a line being written when the reset falls may be left with one sector new and one old (a read command granted just before the reset may still appear, and its data is dropped); clears the crossing FIFOs and DROP and PARITY counters; clears the core's copy of the parameters, which the register file sends again unasked
    * - rst_rx_a_n, rst_rx_b_n
      - 32 rx_clk_x cycles
      - clears the lane's capture stage and crossing FIFO; every read of that subchannel with a sector outstanding on the lane, or with one sector granted and the other still queued, returns with fab_rdata_error; reads not yet granted stay queued
@@ -557,8 +566,8 @@ length beyond its minimum.
 During a reset of a domain, every port behind it refuses transfers:
 fab_req_ready and fab_wdata_ready are low from the edge before the core
 logic enters reset until the edge after the quiet time begins,
-fab_rdata_valid is low, cmd_x_valid is low once the commands granted
-before the reset have left, tx_x_valid is low from edge 3, and reg_ack
+fab_rdata_valid is low, cmd_x_valid and tx_x_valid are low from edge 3,
+and reg_ack
 stays low during a cfg reset. A register request may be made in the first cfg_clk cycle after
 a reset ends.
 

@@ -417,10 +417,12 @@ falls and ``reset`` at the third; on release ``reset`` falls at the third
 edge after the pin rises and ``refuse`` at the fourth. Port readies and
 acknowledges are forced low by ``refuse``.
 
-- The command register and the TX stages (cycles 1 to 5 of the write path,
-  with the write-buffer read address) are reset by a copy of the core reset
-  delayed by seven cycles on assertion, so every write already granted is
-  commanded and gets its data.
+- The write-buffer reads and the TX stages (cycles 1 to 5 of the write
+  path) are reset by a copy of the core reset delayed by seven cycles on
+  assertion. Since release 1.1 the TX lanes also clear tx_valid with
+  ``refuse``, and since release 1.3 so does the command register, so
+  cmd_x_valid and tx_x_valid are 0 from the third edge (*Release 1.3
+  change*).
 - The core's parameter copy is cleared by the core reset. The register file
   sees the core reset through a synchronizer and sends the parameters again
   once the core is out of reset and PARAMS_VALID is set.
@@ -716,6 +718,183 @@ refuse rises at the second edge. The fix's own review must still check the
 setup slack on cmd_valid's D, which gains a gate and a few um of wire,
 the refuse branches' slew, and which commands granted just before a reset
 it cuts.
+
+Release 1.3 change
+------------------
+
+Release 1.3 clears the command stage with the core refuse, so cmd_x_valid
+is 0 from the third edge of every core reset, power-up included. Before it,
+the stage was cleared only by the delayed TX reset, and at power-up it was
+unknown after edges 3 and 4 (ECO-4 in the design review). The change is
+made on the routed 1.2 layout with spares, on the metal layers only. At
+power-up this assumes that rst_cfg_n asserts before rst_core_n is
+released, as the interface now requires (ECO4-2 in the design review).
+
+Edges count rising core_clk edges from the first one that samples
+rst_core_n low, as in the interface.
+
+RTL
+~~~
+
+In each scheduler the command register takes a clear of its own:
+
+.. code-block:: verilog
+
+   if (tx_reset | core_refuse) cmd_valid <= 1'b0;
+   else                        cmd_valid <= granted;
+
+wb_read_valid and wb_release_valid keep the delayed TX reset alone, so
+the write buffer still sees every grant made before the reset. The
+scheduler gains the input core_refuse, which the top already has.
+
+In the layout the clear is an AND2 in front of cmd_valid's D. Its A input
+takes the net that drove D, which already holds ``granted & ~tx_reset``,
+and its B input takes the low-active refuse, ``eco_core_refuse_n``, which
+the NOR beside the core reset synchronizer drives and which is low while
+``refuse`` is high. D is therefore 0 whenever the core refuses transfers.
+
+Edges
+~~~~~
+
+``refuse`` rises after edge 2, so D is 0 before edge 3 and cmd_x_valid is
+0 from edge 3. The core logic enters reset at edge 3, so grants stop at
+edge 4, and the delayed TX reset holds the stage from edge 10. On release
+``refuse`` falls at the fourth edge after rst_core_n rises, and the
+scheduler grants nothing then, because the quiet time after a core reset
+has begun.
+
+Commands are named below by the edge that puts them, or would have put
+them, on cmd_x. Commands up to edge 2 still leave. The grants that would
+reach cmd_x at edges 3 and 4 are dropped, at most two a lane. Release 1.1
+still put those two on cmd_x, with tx_x_valid already low from edge 3:
+
+- a write among them had no data, and the PHY had to drop it (ECO-2 in the
+  design review). It is now not commanded, and the write-buffer read that
+  it starts reads a line that the core reset discards;
+- a read among them had its return dropped, because the return buffer is
+  reset at edge 4 and the quiet time covers every return in flight. It is
+  now not commanded, and its request gets no response, as before.
+
+While cmd_x_valid is 0, the other command fields still show the dropped
+grant at edges 3 and 4, and are undefined.
+
+cmd_valid also feeds the rank timers, the eligibility of the next slot
+and the quiet-time counter inside the scheduler. Each register that reads
+it is either held by ``reset``, which wins over a load from edge 4 on, or
+loaded again every cycle while the reset lasts, so once the shortest core
+reset has ended no state keeps a trace of a dropped command. Only the
+ports differ from 1.2.
+
+The interface's reset table follows: commands reach cmd_x the last at edge
+2, and a write command at edge -2 or later has no data on tx_x, five at
+most on each lane instead of seven. A line's two sectors are granted apart,
+so a line written by a command at edge -3 and one at edge -2 is left half
+new.
+
+Spares and nets
+~~~~~~~~~~~~~~~
+
+The stage finds each lane's command stage by its register name and traces
+it from the cmd_x_valid port, and takes the nearest group whose AND2 and
+BUF are still free (all inputs on the tie net, output open). On the 1.2
+layout that is group 72 for lane A and group 73 for lane B, each about
+4 um from its flop.
+
+The refuse is taken from the NOR's own net, eco_core_refuse_n, never from
+the buffered branch that feeds the TX lanes' clears. The lane whose group
+lies nearer the NOR, lane B, takes it there, 44 um from the nearest pin of
+the net, and lane A's BUF repeats lane B's, 58 um further on. The NOR then
+drives one new sink, and no path of the TX lanes changes. The first layout
+of the stage (run metal-2) took lane A's refuse from the branch 19 um
+away, and so slowed the branch's far pins to 277 ps of slew and cut 31 to
+41 ps of setup from its other endpoints (ECO4-3 in the design review).
+
+Each lane rewires its old D net, which moves its sink from the flop to
+the AND2, the new AND2 output (``eco_cmd_x_valid_next``), the new BUF
+output (``eco_cmd_x_refuse_n``) and the group's tie net, which loses three
+inputs. With the NOR's net, which gains a sink, that is nine nets. No cell
+is added, moved, resized or removed, the fill stays, and the flops keep
+their clock, scan enable and chain place.
+
+Every rewired net is routed again in full, and the detailed router also
+moves the wires of neighbours where the new wires cause violations, clock
+and port nets among them. The wires change on M2 to M7 and the vias on V1
+to V6, and a via's M1 enclosure may change at a taken spare's pins, so
+the masks of a change start at M1 (the run record keeps the per-layer
+comparison of the two GDS).
+
+Figures before the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Derived from the 1.2 layout with the router's extraction before the change
+was laid out, and for the wiring above before its own layout (run
+metal-3). Lengths are Manhattan distances between the cells, and the
+expected figures take an RVT AND2x2 at about 35 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Length (um)
+   * - lane A old D net, _128116_ to the AND2 (was 45.3 routed to the flop)
+     - 46
+   * - eco_cmd_a_valid_next
+     - 4
+   * - eco_cmd_a_refuse_n
+     - 2
+   * - lane B old D net, _128124_ to the AND2 (was 0.2)
+     - 4
+   * - eco_cmd_b_valid_next
+     - 4
+   * - eco_cmd_b_refuse_n, to its AND2 and to lane A's BUF
+     - 61
+   * - eco_core_refuse_n, new sink
+     - +44 at most
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - Expected in 1.3
+   * - setup on u_sched_a.cmd_valid D at SS (ps)
+     - 114.6
+     - about 78
+   * - setup on u_sched_b.cmd_valid D at SS (ps)
+     - 79.9
+     - about 43
+   * - setup through the refuse to either D at SS (ps)
+     - none
+     - about 400
+   * - hold on either D at FF (ps)
+     - 94.3, 79.9
+     - no less
+   * - eco_core_refuse_n load and slew at SS
+     - 27.7 fF, 165 ps
+     - at most 36 fF, 215 ps
+   * - the TX lanes' refuse branch
+     - 25.7 fF, 148 ps
+     - unchanged
+
+The slew limit is 320 ps and the NOR's load limit 92 fF, so no branch
+needs a buffer, and the BUFx4 drives 61 um with ease. The cmd_x_valid port
+paths start at the flop's clock and do not change, so the 360 ps command
+budget stands as in 1.2. Hold on the D paths can only grow, since the AND2
+adds delay.
+
+The sign-off configuration bounds nets_rerouted at 90: the nine rewired
+nets and the neighbours that the router may move, at twice the rate seen
+on the first layout (the configuration gives the derivation).
+
+Scan and test
+~~~~~~~~~~~~~
+
+The AND2 lies in the functional D path of a scan flop, whose SI and SE do
+not change. In capture, eco_core_refuse_n comes from the core reset
+synchronizer's scan flops, so both AND2 inputs can be set and the output
+is observed in cmd_valid. The tie net still drives the other spares of
+the group (22 inputs), and its tie cell stays. Groups 72 and 73 keep 11
+free spares each, and every other group its 13.
 
 Size
 ----
