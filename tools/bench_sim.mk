@@ -25,8 +25,13 @@ BENCH_TOP = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.arg
 BENCH_FILES = $(call bench_json,files)
 BENCH_PERIOD_NS = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON) 2>/dev/null)
 
+# Macros for the bench, such as RTL_START_STATE, which sets a start state
+# inside the RTL and so only builds with the RTL.
+BENCH_SIM_DEFINES ?=
+
 BENCH_SIM = $(SIM_RUN) --top $(BENCH_TOP) --seed $(BENCH_SIM_SEED) --timescale 1ns/1ps \
-  --threads $(BENCH_SIM_THREADS) --build-threads $(BENCH_SIM_THREADS) -nospecify $(XCHECK_CELL_FILES)
+  --threads $(BENCH_SIM_THREADS) --build-threads $(BENCH_SIM_THREADS) -nospecify $(addprefix -D,$(BENCH_SIM_DEFINES)) \
+  $(XCHECK_CELL_FILES)
 
 # bench_sim_runs: work folder, design files, file of plusargs (one run a line)
 # Every run goes ahead after a failure, and the summary names each failed one.
