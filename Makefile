@@ -3,12 +3,13 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
-# The hand-off views are those of the current release, the spare layout.
-HANDOFF_FLOW_BUILD ?= build/spares/layout
+# The hand-off views are those of the current release, the metal-only change.
+HANDOFF_FLOW_BUILD ?= build/metal/layout
 include flow/handoff.mk
 include flow/model_check.mk
 include eco/eco.mk
 include eco/spares.mk
+include eco/metal.mk
 -include model/murphi/model.mk
 -include tools/equiv.mk
 -include tools/xcheck.mk
@@ -16,7 +17,7 @@ include eco/spares.mk
 -include tools/bench_sim.mk
 
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG = signoff/kirkwall_spares.toml
+SIGNOFF_CONFIG = signoff/kirkwall_metal.toml
 SIGNOFF_JOBS ?= 6
 PYTHON ?= python3
 PLATFORM_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -24,7 +25,7 @@ PLATFORM_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 .PHONY: help ci selftests function early floorplan-check floorplan-check-selftest spare-field spare-field-selftest \
   flow-gate flow-gate-selftest \
   slvt-share slvt-share-selftest clock-report lane-summary port-insertion port-insertion-selftest \
-  path-classes scan-enable signoff signoff-1.1 signoff-1.0
+  path-classes scan-enable metal-spare-field signoff signoff-1.2 signoff-1.1 signoff-1.0
 
 help:
 	@echo "make ci          what CI runs: function checks, the flow, the early check, the floorplan check, equivalence"
@@ -39,12 +40,15 @@ help:
 	@echo "make eco-source  the patched copy of the sources (build/eco/source) and its description"
 	@echo "make spare-layout the release 1.2 spare field on the 1.1 layout (build/spares/layout); spare-gds adds its GDS"
 	@echo "make spare-field the spare field's own check: groups, area, distance, keep-outs, ties and chains"
-	@echo "make signoff     the 1.0 layout, the 1.1 ECO and the spare field on it, then the whole sign-off run of release 1.2"
+	@echo "make metal-layout the release 1.3 metal-only change on the spare layout (build/metal/layout); metal-gds adds its GDS"
+	@echo "make metal-spare-field the spare field check on the 1.3 layout, with the spares that the change takes"
+	@echo "make signoff     the 1.0 layout, the 1.1 ECO, the spare field and the 1.3 change, then the whole sign-off run of release 1.3"
+	@echo "make signoff-1.2 the whole sign-off run of the 1.2 spare layout with its own configuration"
 	@echo "make signoff-1.1 the whole sign-off run of the 1.1 layout with its own configuration"
 	@echo "make signoff-1.0 the whole sign-off run of the 1.0 layout with its own configuration"
 
 # FUNCTION
-function: eco-source
+function: metal-source
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # EARLY
@@ -72,14 +76,23 @@ spare-field: $(SPARE_FINAL_DEF)
 	$(PYTHON) checks/spare_field.py --def $(SPARE_LAYOUT)/final.def --lef $(PLATFORM_LEFS) --plan $(SPARE_PLAN) \
 	  --chains-before $(ECO_LAYOUT)/scan_chains.txt --chains-after $(SPARE_LAYOUT)/scan_chains.txt
 
+# The 1.3 layout, whose change takes the spares that eco/metal_spares.txt
+# lists. Those must be in use, and every other spare still free.
+metal-spare-field: $(METAL_FINAL_DEF)
+	$(PYTHON) checks/spare_field.py --def $(METAL_FINAL_DEF) --lef $(PLATFORM_LEFS) --plan $(SPARE_PLAN) \
+	  --chains-before $(ECO_LAYOUT)/scan_chains.txt --chains-after $(METAL_LAYOUT)/scan_chains.txt --taken eco/metal_spares.txt
+
 # The check must fail on a group with a missing cell, a spare in an SRAM
-# halo and a cell far from every group, and not because it cannot read them.
+# halo and a cell far from every group, and not because it cannot read them,
+# and on spares listed as taken that are still free.
 spare-field-selftest: | build
-	@if $(PYTHON) checks/spare_field.py --def tests/cases/spare_field_bad.def --lef $(PLATFORM_LEFS) > build/spare_field_selftest.log 2>&1; then \
+	@if $(PYTHON) checks/spare_field.py --def tests/cases/spare_field_bad.def --lef $(PLATFORM_LEFS) \
+	  --taken tests/cases/spare_taken_bad.txt > build/spare_field_selftest.log 2>&1; then \
 	  echo "spare field check passed a bad field"; cat build/spare_field_selftest.log; exit 1; \
 	elif grep -q "missing group cells: 1" build/spare_field_selftest.log && \
 	  grep -q "spares in an SRAM halo: 1" build/spare_field_selftest.log && \
-	  grep -q "from the nearest group, above" build/spare_field_selftest.log; then \
+	  grep -q "from the nearest group, above" build/spare_field_selftest.log && \
+	  grep -q "taken spares not in use: 2" build/spare_field_selftest.log; then \
 	  echo "spare field check fails on tests/cases/spare_field_bad.def, as it must"; \
 	else echo "spare field check failed for another reason"; cat build/spare_field_selftest.log; exit 1; fi
 
@@ -180,36 +193,38 @@ selftests: | build
 # The function checks, the early check and the 1.0 flow share no files, so
 # they run side by side, each with its own pinned thread count.
 ci: | build
-	$(MAKE) eco-source
+	$(MAKE) metal-source
 	$(MAKE) selftests
 	$(MAKE) -j 3 --output-sync=target function early gds
-	$(MAKE) bench-sim DESIGN_JSON=$(ECO_DESIGN_JSON)
+	$(MAKE) bench-sim DESIGN_JSON=$(METAL_DESIGN_JSON)
+	$(BENCH_START_STATE)
 	$(MAKE) floorplan-check
 	$(MAKE) flow-gate-routed
-	$(MAKE) -j 2 --output-sync=target eco-gds eco-synth
-	$(ECO_SYNTH_CHECK) xcheck
+	$(MAKE) -j 2 --output-sync=target eco-gds metal-synth
 	$(ECO_LAYOUT_CHECK) floorplan-check
 	$(ECO_LAYOUT_CHECK) flow-gate-routed
 	$(MAKE) spare-gds
-	$(SPARE_LAYOUT_CHECK) spare-field
-	$(SPARE_LAYOUT_CHECK) floorplan-check
-	$(SPARE_LAYOUT_CHECK) scan-shift
-	$(SPARE_LAYOUT_CHECK) scan-shift-selftest
-	$(SPARE_LAYOUT_CHECK) flow-gate-routed
-	$(SPARE_LAYOUT_CHECK) slvt-share
-	$(SPARE_LAYOUT_CHECK) equiv EQUIV_STAGE=fill
+	$(MAKE) metal-gds
+	$(METAL_SYNTH_CHECK) xcheck
+	$(MAKE) metal-spare-field
+	$(METAL_LAYOUT_CHECK) floorplan-check
+	$(METAL_LAYOUT_CHECK) scan-shift
+	$(METAL_LAYOUT_CHECK) scan-shift-selftest
+	$(METAL_LAYOUT_CHECK) flow-gate-routed
+	$(METAL_LAYOUT_CHECK) slvt-share
+	$(METAL_LAYOUT_CHECK) equiv EQUIV_STAGE=fill
 
 build:
 	mkdir -p build
 
 # SIGN-OFF
-# Release 1.2 is the spare layout, so make signoff builds the 1.0 layout,
-# the 1.1 ECO on it and the spare field on that, and judges the spare
-# layout with its own configuration. The project's checks of a routed
-# layout read the spare folder, and the -o options keep make from
-# rebuilding that folder as a flow folder. The clock and lane reports read
-# the wires that the sign-off run extracted. Every step runs, and the
-# target fails if any of them failed.
+# Release 1.3 is the metal-only change on the spare layout, so make signoff
+# builds the 1.0 layout, the 1.1 ECO on it, the spare field on that and the
+# change on the field, and judges the 1.3 layout with its own configuration.
+# The project's checks of a routed layout read the 1.3 folder, and the -o
+# options keep make from rebuilding that folder as a flow folder. The clock
+# and lane reports read the wires that the sign-off run extracted. Every
+# step runs, and the target fails if any of them failed.
 SIGNOFF_OUT = build/signoff/kirkwall
 SIGNOFF_FLAGS ?=
 ECO_LAYOUT_CHECK = $(MAKE) FLOW_BUILD=$(ECO_LAYOUT) DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
@@ -217,14 +232,53 @@ ECO_LAYOUT_CHECK = $(MAKE) FLOW_BUILD=$(ECO_LAYOUT) DESIGN_JSON=$(ECO_DESIGN_JSO
 SPARE_LAYOUT_CHECK = $(MAKE) FLOW_BUILD=$(SPARE_LAYOUT) DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
   -o $(SPARE_LAYOUT)/final.gds -o $(SPARE_LAYOUT)/fill.odb -o $(ECO_SYNTH_NETLIST) -o $(SPARE_FINAL_DEF) \
   -o $(SPARE_LAYOUT)/final.v
+METAL_LAYOUT_CHECK = $(MAKE) FLOW_BUILD=$(METAL_LAYOUT) DESIGN_JSON=$(METAL_DESIGN_JSON) SYNTH_NETLIST=$(METAL_SYNTH_NETLIST) \
+  -o $(METAL_LAYOUT)/final.gds -o $(METAL_LAYOUT)/fill.odb -o $(METAL_SYNTH_NETLIST) -o $(METAL_FINAL_DEF) \
+  -o $(METAL_LAYOUT)/final.v
 # The spares are not in the synthesized netlist, so the four-state check
-# also runs on the routed 1.2 netlist, where scan_out is left out, and must
+# also runs on the routed netlist, where scan_out is left out, and must
 # still fail there without the core reset.
 SPARE_XCHECK = $(SPARE_LAYOUT_CHECK) xcheck-netlist xcheck-selftest SYNTH_NETLIST=$(SPARE_LAYOUT)/final.v \
   XCHECK_DIR=build/checks/xcheck_spares XCHECK_NETLIST_PLUSARGS=+routed
+METAL_XCHECK = $(METAL_LAYOUT_CHECK) xcheck-netlist xcheck-selftest SYNTH_NETLIST=$(METAL_LAYOUT)/final.v \
+  XCHECK_DIR=build/checks/xcheck_metal XCHECK_NETLIST_PLUSARGS=+routed
+# The bench's runs on the patched RTL, with the power-up state that the
+# design review's ECO-4 row describes set inside the RTL before the first
+# edge. The sign-off bench keeps to the ports, so only this build sets it.
+BENCH_START_STATE = $(MAKE) bench-sim DESIGN_JSON=$(METAL_DESIGN_JSON) BENCH_SIM_DEFINES=RTL_START_STATE \
+  BENCH_SIM_DIR=build/checks/bench_start_state
 ECO_SYNTH_CHECK = $(MAKE) FLOW_BUILD=$(ECO_SYNTH_BUILD) DESIGN_JSON=$(ECO_DESIGN_JSON) -o $(ECO_SYNTH_NETLIST)
+METAL_SYNTH_CHECK = $(MAKE) FLOW_BUILD=$(METAL_SYNTH_BUILD) DESIGN_JSON=$(METAL_DESIGN_JSON) -o $(METAL_SYNTH_NETLIST)
 
 signoff:
+	$(MAKE) gds
+	$(MAKE) eco-gds eco-synth
+	$(MAKE) spare-gds
+	$(MAKE) metal-gds metal-synth
+	$(MAKE) handoff HANDOFF_FLOW_BUILD=$(METAL_LAYOUT)
+	status=0; \
+	$(BENCH_START_STATE) || status=1; \
+	$(METAL_SYNTH_CHECK) xcheck || status=1; \
+	$(METAL_XCHECK) || status=1; \
+	$(MAKE) metal-spare-field || status=1; \
+	$(METAL_LAYOUT_CHECK) slvt-share scan-shift bench-sim-netlist flow-gate-routed floorplan-check || status=1; \
+	$(METAL_LAYOUT_CHECK) equiv EQUIV_STAGE=fill || status=1; \
+	$(MAKE) handoff-sdc-check-selftest HANDOFF_FLOW_BUILD=$(METAL_LAYOUT) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(METAL_LAYOUT_CHECK) clock-report lane-summary port-insertion port-insertion-selftest path-classes scan-enable \
+	  CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
+	$(MAKE) model-check model-check-selftest HANDOFF_FLOW_BUILD=$(METAL_LAYOUT) \
+	  MODEL_CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/%.spef || status=1; \
+	exit $$status
+
+# RELEASE 1.2
+# The spare layout keeps its own configuration. Its views go to the same
+# hand-off folder and are compared with those of views/1.2, so run it apart
+# from make signoff.
+SIGNOFF_CONFIG_1_2 = signoff/kirkwall_spares.toml
+SIGNOFF_OUT_1_2 = build/signoff/kirkwall_1_2
+
+signoff-1.2:
 	$(MAKE) gds
 	$(MAKE) eco-gds eco-synth
 	$(MAKE) spare-gds
@@ -235,11 +289,11 @@ signoff:
 	$(SPARE_LAYOUT_CHECK) spare-field slvt-share scan-shift bench-sim-netlist flow-gate-routed floorplan-check || status=1; \
 	$(SPARE_LAYOUT_CHECK) equiv EQUIV_STAGE=fill || status=1; \
 	$(MAKE) handoff-sdc-check-selftest HANDOFF_FLOW_BUILD=$(SPARE_LAYOUT) || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_1_2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_1_2) || status=1; \
 	$(SPARE_LAYOUT_CHECK) clock-report lane-summary port-insertion port-insertion-selftest path-classes scan-enable \
-	  CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
+	  CHECK_SPEF=$(SIGNOFF_OUT_1_2)/parasitics/SS.spef || status=1; \
 	$(MAKE) model-check model-check-selftest HANDOFF_FLOW_BUILD=$(SPARE_LAYOUT) \
-	  MODEL_CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/%.spef || status=1; \
+	  MODEL_CHECK_SPEF=$(SIGNOFF_OUT_1_2)/parasitics/%.spef || status=1; \
 	exit $$status
 
 # RELEASE 1.1

@@ -166,11 +166,16 @@ def main():
     parser.add_argument("--plan", help="the planned group centres, index x_um y_um kind")
     parser.add_argument("--chains-before", help="scan order of the layout without spares, chain_index instance_name")
     parser.add_argument("--chains-after", help="scan order of the layout with spares")
+    parser.add_argument("--taken", help="spares that metal-only changes have taken, one instance name a line")
     args = parser.parse_args()
     if bool(args.chains_before) != bool(args.chains_after):
         parser.error("--chains-before and --chains-after go together")
 
     failures = []
+    taken = set()
+    if args.taken:
+        with open(args.taken) as handle:
+            taken = {line.split("#")[0].strip() for line in handle} - {""}
     sizes = read_lef_sizes(args.lef)
     units, rows, components, connections = read_def(args.def_file)
     masters = {name: master for name, master, _, _, _ in components}
@@ -336,6 +341,8 @@ def main():
 
     untied = []
     not_open = []
+    not_in_use = []
+    taken_found = set()
     tie_breaks = []
     clock_breaks = []
     scan_breaks = []
@@ -353,6 +360,12 @@ def main():
                 continue
             name = cells[function][0]
             pins = connections.get(name, {})
+            # A taken spare has every input off the tie net and its output in use.
+            if name in taken:
+                taken_found.add(name)
+                if any(pins.get(pin) == tie_net for pin in tied) or not (open_pin and open_pin in pins):
+                    not_in_use.append(name)
+                continue
             for pin in tied:
                 if pins.get(pin) != tie_net:
                     untied.append("%s %s on %s" % (name, pin, pins.get(pin, "no net")))
@@ -381,6 +394,14 @@ def main():
             scan_breaks.append("%s reaches %d scan inputs (%s)" % (scan_net, len(reached), " ".join(sorted(reached)[:3]) or "none"))
     print("connections: inputs off the tie-low net %d, outputs not open %d, tie-net breaches %d, clock breaches %d, scan breaches %d"
           % (len(untied), len(not_open), len(tie_breaks), len(clock_breaks), len(scan_breaks)))
+    if taken:
+        missing = sorted(taken - taken_found)
+        print("taken spares: %d listed, %d found, %d not in use; %d spares left free in the field"
+              % (len(taken), len(taken_found), len(not_in_use),
+                 sum(1 for cells in groups.values() for function, _, tied, open_pin in GROUP_CELLS
+                     if function in cells and function != "tie_low" and cells[function][0] not in taken)))
+        breach(failures, "taken spares missing from the layout", missing)
+        breach(failures, "taken spares not in use", not_in_use)
     breach(failures, "spare inputs off the tie-low net", untied)
     breach(failures, "spare outputs not open", not_open)
     breach(failures, "tie-net breaches", tie_breaks)

@@ -443,6 +443,22 @@ enable and chain position, so neither the clock tree nor the scan chains
 change. No spare flop is on cfg_clk or an rx_clk, so a fix that needs a
 register in those domains needs new placement.
 
+Release 1.3 is the first such change (the command stage cleared by the
+core refuse). It takes the AND2 and the BUF of groups 72 and 73, adds,
+moves and resizes no cell, and leaves the fill and the power grid as they
+were. What it cost:
+
+- Masks. The 1.3 GDS differs from the 1.2 GDS on M2 to M7 and on V1 to
+  V6, and the changed VIA12 cells carry M1 enclosures at the spares' pins,
+  so the change needs new masks from M1 up, 13 in all. No cell below the
+  top differs (make metal-gds-diff).
+- Wiring. Nine nets are rewired, and the router moved the wires of nine
+  neighbours, so 18 nets differ in all. The longest rewired net is the
+  core refuse, 145 um from the reset synchronizer to the lanes.
+- Spares. Groups 72 and 73 keep 11 free spares each, their INV, NAND2,
+  NOR2, AND3, OR2, AOI21, OAI21, XOR2, AO21, flop and tie-high, and every
+  other group keeps its 13. The field holds 997 free spares.
+
 Bring-up
 --------
 

@@ -72,14 +72,14 @@ name = "fakeregfile_64x64"
 model = ["model/fakeregfile_64x64.v"]
 
 # HAND-OFF VIEWS
-# The committed abstract and timing models must equal those that make
-# handoff writes from the layout under judgement.
+# The committed abstract and timing models of release 1.2 must equal those
+# that make handoff writes from the layout under judgement.
 [[rebuilt]]
-committed = "views/kirkwall.lef"
+committed = "views/1.2/kirkwall.lef"
 built = "build/handoff/kirkwall.lef"
 
 [[rebuilt]]
-committed = "views/kirkwall_*.lib"
+committed = "views/1.2/kirkwall_*.lib"
 built = "build/handoff/kirkwall_*.lib"
 
 # MODES
