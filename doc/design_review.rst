@@ -136,7 +136,7 @@ earlier one, the earlier row stands for release 1.0.
      - cmd_x_valid is unknown after edges 3 and 4 at power-up and defined from edge 5, although the interface gives edge 3, because the command stage is cleared by the delayed TX reset and its input by the core reset at edge 4.
      - medium
      - Not changed in release 1.1, which changes no other port, and whose cells stay beside the lanes. The interface gave edge 5 for cmd_x_valid. Release 1.3 clears the command stage with core_refuse as a metal-only change (rows ECO4-1 to ECO4-7), and the interface gives edge 3.
-     - the release 1.3 bench, which checks edge 3 (see the release 1.3 run record); in releases 1.1 and 1.2 covered by the bench's cmd_x_valid check in every run (0, not unknown, from edge 5 of each core reset to the fourth edge after its rise, power-up with rst_cfg_n late included), passing on the patched RTL in the simulator (run tb-eco4); an RTL copy that drives the command stage unknown under the delayed TX reset fails it at edge 11 in all 12 runs. A copy whose command stage holds its value under that reset, instead of clearing, passes every run in four states and from two random starts (a listed miss): the stage is already 0 from edge 5 when the delayed reset asserts at edge 10, and it differs only from a power-up state in which the delayed reset chain starts high while the stage holds a 1
+     - the release 1.3 bench, which checks edge 3 in every run; the copy whose stage holds its value now fails every run (release 1.3 run record); in releases 1.1 and 1.2 covered by the bench's cmd_x_valid check in every run (0, not unknown, from edge 5 of each core reset to the fourth edge after its rise, power-up with rst_cfg_n late included), passing on the patched RTL in the simulator (run tb-eco4); an RTL copy that drives the command stage unknown under the delayed TX reset fails it at edge 11 in all 12 runs. A copy whose command stage holds its value under that reset, instead of clearing, passes every run in four states and from two random starts (a listed miss): the stage is already 0 from edge 5 when the delayed reset asserts at edge 10, and it differs only from a power-up state in which the delayed reset chain starts high while the stage holds a 1
    * - ECO-5
      - A plain flop for the delayed lane bit cannot be loaded by scan, so in capture the lane clock gate's enable is untestable.
      - low
@@ -278,8 +278,8 @@ R1 is the first that samples it high again.
    * - ECO4-6
      - The power_up run's start-state block is compiled only where RTL_START_STATE is defined, and no bench run defined it. Its stand-in, a run from all ones, starts with the reset synchronizer's stages at 1, so refuse is high from time 0 and the stage is cleared at edge 1, and a stage at 1 with refuse low until edge 2 never happens in a two-state run.
      - low
-     - See the bench entry of the release 1.3 run record.
-     - see the bench entry of the release 1.3 run record
+     - The start state is set in run reset_core, and the run list stays at the twelve runs that the sign-off command allows. The sign-off bench keeps to the ports, as the command requires, so its build leaves the block out. make signoff and CI run the bench on the patched RTL a second time with RTL_START_STATE defined, and there the copy whose stage holds its value fails reset_core at edge 3 with 1.
+     - bench runs on the patched RTL with RTL_START_STATE (make signoff and CI); the named runs of the release 1.3 run record
    * - ECO4-7
      - The plan said that the change is made on the metal layers and routes on M2 to M7. The changed nets also differ in VIA12 cuts, whose cell holds M1 enclosures, so a mask order for M2 to M7 alone would leave the spares' inputs open.
      - low

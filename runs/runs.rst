@@ -549,6 +549,61 @@ and macros. Commits are those of the RTL and flow that the run used.
      - 0 router
      - 15,901.7
      - *Release 1.2 sign-off*
+   * - metal-1
+     - draft of 8f11df5
+     - the 1.3 stage stopped at its first rewiring: the spares are dont_touch, and the database refuses to disconnect their pins (ODB-0370)
+     - 97,999 routed
+     - +0.026 (router)
+     - 0.0
+     - +0.008 (router)
+     - not measured
+     - not routed
+     - 15,901.7
+     - *Release 1.3 sign-off*
+   * - metal-2
+     - draft of 8f11df5
+     - first 1.3 layout, lane A's refuse from the TX lanes' branch: 0 cells added, moved or resized, ten nets rewired, 0 router violations; the early frozen check passed and the goals check failed on nets_rerouted 63 (at most 50), and the review found 277 ps of slew on the branch's far pins (ECO4-1, ECO4-3)
+     - 97,999 routed
+     - +0.026 (router)
+     - 0.0
+     - +0.008 (router)
+     - not measured
+     - 0 router
+     - 15,901.7
+     - *Release 1.3 sign-off*
+   * - metal-3
+     - draft of 8f11df5
+     - refuse from the NOR's own net, lane A's BUF repeating lane B's: nine nets rewired, 0 router violations, setup on the command stages' D 74.7 and 43.0 ps, 358.0 and 420.0 ps through the refuse; early frozen 7 of 7, nets_rerouted 18 (at most 90), structure 7 of 7, crossings 13 of 13, equiv 6 of 6
+     - 97,999 routed
+     - +0.026 (router)
+     - 0.0
+     - +0.008 (router)
+     - not measured
+     - 0 router
+     - 15,901.7
+     - *Release 1.3 sign-off*
+   * - metal-5
+     - 8f11df5
+     - the committed stage (metal-4 took out the stage's own count of rerouted nets, which missed wires that kept their length, and metal-5 reports the slack through each rewired net): the same DEF as metal-3 (5d8a2f6d...); the layout of release 1.3
+     - 97,999 routed
+     - +0.026 (router)
+     - 0.0
+     - +0.008 (router)
+     - not measured
+     - 0 router
+     - 15,901.7
+     - *Release 1.3 sign-off*
+   * - ci-10
+     - 8f11df5
+     - .ci/run in a fresh clone, beside release-7's flow build (CI now builds 1.0, 1.1, 1.2 and 1.3 and checks 1.3, with the bench a second time from the ECO-4 start state): passed in 23.0 minutes, coverage 100% of lines and branches, mutants 100% and 100%
+     - 97,999 routed
+     - not judged
+     - not judged
+     - not judged
+     - not measured
+     - 0 router
+     - 15,901.7
+     - *Release 1.3 sign-off*
 
 Pictures
 --------
@@ -571,6 +626,14 @@ below.
   cells of the 1.1 layout, each group a red ring at the centre of its
   gates, and in blue the 30 spare flops that stand beside their chain
   links, away from their groups.
+- metal_nets.png: the wires of the nine nets that release 1.3 rewired and
+  the four spares that it took (``make metal-nets-picture``, layout
+  metal-5 as release-7 rebuilt it), over the cells of the 1.2 layout. The
+  core refuse (blue) runs 145 um from the reset synchronizer in the west
+  half past lane B's group (upper ring) to its old sinks at the east edge,
+  and lane A's BUF (lower ring) repeats lane B's over a new net (red). Lane
+  A's old D net (green) comes 48 um from the west. The branch that feeds
+  the TX lanes' clears keeps its 1.2 wires and is not drawn.
 - congestion.png: gcell usage of a global route of route-6's global-route
   database in OpenROAD with the flow's layer settings (1.078 m of
   wire and no overflow, against 1.094 m and no overflow in the flow's own
