@@ -4,8 +4,9 @@ Kirkwall-SIL integration notes
 Kirkwall-SIL is one flat hardened block, one for each memory channel. These
 notes are for the chip that places twelve of them and for the PHY and
 fabric around each. Port timing and protocols are in *Kirkwall-SIL
-interface*. The figures here are those of release 1.2 (the 1.1 layout with
-a field of spare cells, commit ea5372a), from its release run release-6: the
+interface*. The figures here are those of release 1.3 (the 1.2 layout with
+the command stage's clear made on its spares, commit 8f11df5), from its
+release run release-7: the
 sign-off command's report and the project's checks that ``make signoff``
 runs after it on the command's SPEF. Where a figure is release 1.0's (run
 release-1), it is marked.
@@ -13,18 +14,19 @@ release-1), it is marked.
 Views
 -----
 
-``make handoff`` writes every view of the release 1.2 layout (the spare
-field on the routed 1.1 layout) into build/handoff. The abstract and the timing
+``make handoff`` writes every view of the release 1.3 layout (the
+metal-only change on the 1.2 spare layout) into build/handoff. The abstract and the timing
 models are also committed in views/. They are generated files, which
 ``make handoff`` rewrites and the sign-off command holds equal to the ones
 just rebuilt. The netlists, constraints, SPEF and GDS stay in build/handoff
 and are not committed.
 
-views/1.0 keeps the abstract and models of release 1.0, which the 1.0
-configuration holds equal to the views that ``make signoff-1.0`` rebuilds
-from the 1.0 layout. The abstract is the same in both releases. The models
-differ a little in their table values and in the set of table templates,
-so each release keeps its own.
+views/1.0, views/1.1 and views/1.2 keep the abstracts and models of the
+earlier releases, which their configurations hold equal to the views that
+``make signoff-1.0``, ``make signoff-1.1`` and ``make signoff-1.2`` rebuild
+from their layouts. The abstract is the same in every release. The models
+differ a little in their table values and in the set and order of table
+templates, so each release keeps its own.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +183,7 @@ cross a strap of the other net.
 The static IR drop limit of the specification is 2% on each rail for the
 chip and the block together, since their drops add. Sign-off feeds each net
 at the block pins on their highest layer, because the sign-off
-configuration names no power sources. In release-6 it held each of the
+configuration names no power sources. In release-7 it held each of the
 seven M9 straps of each net at the ideal supply (0.70 V at TT) over its
 whole length, at 112.8 mW on the workload. The block's share and what is
 left for the chip are:
@@ -190,7 +192,7 @@ left for the chip are:
    :header-rows: 1
 
    * - Rail
-     - Block, release-6
+     - Block, release-7
      - Worst point in the block
      - Left for the chip's grid
    * - VDD
@@ -230,11 +232,12 @@ Each placement must keep the following.
   each 9.2 um gap between straps leaves 7.2 um, about 90 tracks at the
   0.08 um pitch.
 - The block's extraction had nothing above M7 but its own straps. Wires
-  that the chip routes over it add coupling that the release-6 margins do
+  that the chip routes over it add coupling that the release-7 margins do
   not include, so the chip's own timing must use its own extraction.
 - Hold inside the block is met by 6.2 ps at FF on a scan stitch and by
-  10.8 ps on the worst register-file path (release-6, *Release 1.2
-  sign-off*; the same in release-5 and release-1). The slews at the pins and the wires over
+  10.8 ps on the worst register-file path (release-7, *Release 1.3
+  sign-off*; the same in release-6, release-5 and release-1). The slews at
+  the pins and the wires over
   the block differ in the chip, so a flat run of the chip should confirm
   hold inside each copy.
 - Only the R0 orientation was laid out and signed off. The flow places
@@ -264,7 +267,7 @@ Clock insertion at the port registers
 The table gives the clock arrival at the clock pins of the registers that
 paths from a port group's inputs end at, or that paths to its outputs start
 from. Clocks are propagated from their clock port through the block's tree,
-with the wires that the sign-off command extracted in release-6 and without derates (rising edge,
+with the wires that the sign-off command extracted in release-7 and without derates (rising edge,
 late arrival). ``make port-insertion`` writes these figures, and ``make
 signoff`` runs it after the sign-off command. It fails when a group finds
 no register or a clock pin has no extracted wire.
@@ -329,12 +332,12 @@ no register or a clock pin has no extracted wire.
    * - lane A RX capture
      - rx_clk_a
      - 330
-     - 189.9
-     - 194.0
-     - 199.2
-     - 127.8
-     - 129.8
-     - 132.2
+     - 190.1
+     - 194.2
+     - 199.3
+     - 127.9
+     - 130.0
+     - 132.3
    * - lane B RX capture
      - rx_clk_b
      - 330
@@ -356,7 +359,7 @@ sit against the clock pins.
 Lane timing at the pins
 -----------------------
 
-Worst margin of each lane against its window in release-6, from ``make
+Worst margin of each lane against its window in release-7, from ``make
 lane-summary`` (see *Kirkwall-SIL lane summary*). The late side is the
 setup check and the early side the hold check, with the 5% derates.
 
@@ -377,10 +380,10 @@ setup check and the early side the hold check, with the 5% derates.
      - 70.3
    * - A
      - RX
-     - 267.2
-     - 61.6
-     - 283.7
-     - 118.4
+     - 267.4
+     - 61.4
+     - 283.8
+     - 118.3
    * - B
      - TX
      - 49.7
@@ -409,7 +412,7 @@ is timed in the shift mode as an input with the same 5 ns budget against
 each chain clock, so the tester may switch it up to 5 ns before the next
 rising edge of the shift clocks, and that edge can be the capture edge. No
 extra settle cycles are needed at 100 MHz. Its tree reaches the latest
-enable 1.75 ns after the pin at SS (release-6, as in release-1), so a tester that
+enable 1.75 ns after the pin at SS (release-7, as in release-1), so a tester that
 captures at a shorter period must leave scan_en that long, plus the flop's
 setup time, before the capture edge. Capture at the functional period is
 not a mode of this block and is not timed.

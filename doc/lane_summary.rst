@@ -20,16 +20,16 @@ is the setup check and the early side the hold check.
 Worst margins
 -------------
 
-Release 1.2, the 1.1 layout with its field of spare cells (commit
-ea5372a), timed by ``make lane-summary`` on the SPEF of the sign-off
-command in the release run release-6. SS is 0.63 V and 100 C, FF is 0.77 V
+Release 1.3, the 1.2 layout with the command stage's clear made on its
+spares (commit 8f11df5), timed by ``make lane-summary`` on the SPEF of the
+sign-off command in the release run release-7. SS is 0.63 V and 100 C, FF is 0.77 V
 and 0 C. Margins are in ps, and the worst pins or flops are those at SS.
 
 ====  ====  ========  =========  ========  =========  ==================================
 Lane  Path  Late, SS  Early, SS  Late, FF  Early, FF  Worst at SS (late, early)
 ====  ====  ========  =========  ========  =========  ==================================
 A     TX    50.2      45.9       47.7      70.3       tx_a_data[162], tx_a_data[302]
-A     RX    267.2     61.6       283.7     118.4      captured_valid, captured_data[311]
+A     RX    267.4     61.4       283.8     118.3      captured_valid, captured_data[311]
 B     TX    49.7      42.3       47.5      68.4       tx_b_data[132], tx_b_data[260]
 B     RX    256.7     81.5       261.6     149.5      captured_valid, captured_data[11]
 ====  ====  ========  =========  ========  =========  ==================================
@@ -38,16 +38,20 @@ Every lane meets its window at both corners. The TX lanes are the tightest,
 42.3 to 50.2 ps at SS, set by the spread of the launch flops'
 clock-to-output and port buffers against the forwarding cells. The RX
 capture flops sit beside their pins, so read data reach them early against
-the lane clock tree, and the early side (hold) binds, 61.6 ps at SS on
+the lane clock tree, and the early side (hold) binds, 61.4 ps at SS on
 lane A.
 
-Release 1.1 (run release-5) had the same TX margins at both corners. No
-spare stands in the lane strips or on a lane branch, so the field adds no
-cell or load between the launch flops and the pins. The RX early sides
-rose by up to 0.4 ps, and the RX late sides fell by 0.1 to 0.4 ps (lane A
-267.6 to 267.2 ps at SS). That fall comes from the rx_clk_a tree: the wire
-that the stage rerouted beside its trunk adds 0.02 fF of coupling there,
-and the capture clock of captured_valid arrives 0.34 ps earlier.
+Release 1.2 (run release-6) had the same TX margins at both corners and
+the same lane B figures. The 1.3 change touches no cell or wire between the
+launch flops and the pins. Lane A's RX early side fell by 0.2 ps at SS
+(61.6 to 61.4 ps) and 0.1 ps at FF, and its late side rose by 0.2 ps,
+because the mean rx_clk_a arrival rose 0.17 ps at SS. The rerouted core
+refuse, which reaches the east edge in lane A's half, is the nearest
+changed wire.
+
+Release 1.1 (run release-5) had the same TX margins as well; its RX late
+sides were up to 0.4 ps higher, through 0.02 fF of coupling that the spare
+field's rerouted wires add to the rx_clk_a trunk.
 
 The SRAMs have a typical view only, which does not enter these lane paths.
 
@@ -55,7 +59,7 @@ Lane clocks
 -----------
 
 Every lane tree meets the specification's 60 ps of skew and 380 ps of
-insertion in release-6 (``make clock-report``). On the same extraction,
+insertion in release-7 (``make clock-report``). On the same extraction,
 ``make port-insertion`` finds a spread of 2.9 ps (lane A) and 6.6 ps
 (lane B) across the launch flops at SS, and 9.2 ps and 10.8 ps across the
 capture flops. The clock arrival at these flops is given with the port

@@ -604,6 +604,17 @@ and macros. Commits are those of the RTL and flow that the run used.
      - 0 router
      - 15,901.7
      - *Release 1.3 sign-off*
+   * - release-7
+     - 8f11df5
+     - clean checkout, make signoff with --release on metal-5 (six sign-off jobs, 207 minutes): SIGNOFF PASS, 31 passed (frozen 7 of 7 with base layers kept, goals 11 of 11 with nets_rerouted 18, record 19 of 19, slack 36 of 36, electrical 13 of 13), and every own check passed; 1.0, 1.1, 1.2 and 1.3 final DEFs rebuilt byte for byte; the release run of 1.3
+     - 76,259 synthesized, 97,999 routed
+     - +0.038 (sign-off)
+     - 0.0
+     - +0.006 (sign-off)
+     - 0
+     - 0 router, drc passed
+     - 15,901.7
+     - *Release 1.3 sign-off*
 
 Pictures
 --------
