@@ -615,6 +615,17 @@ and macros. Commits are those of the RTL and flow that the run used.
      - 0 router, drc passed
      - 15,901.7
      - *Release 1.3 sign-off*
+   * - ci-11
+     - d91d0d8
+     - .ci/run in a fresh clone of the commit that records release 1.3's sign-off, alone on the machine: passed in 18.7 minutes
+     - 97,999 routed
+     - not judged
+     - not judged
+     - not judged
+     - not measured
+     - 0 router
+     - 15,901.7
+     - *Release 1.3 sign-off*
 
 Pictures
 --------
