@@ -28,8 +28,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRIDS
 # The SRAM supplies are M4 bars across each macro. The return-buffer SRAMs
-# draw about 6 mW each at the read workload, so their M5 straps are four
-# times as dense as those of the write buffer.
+# draw about 6 mW each at the read workload, so they get M5 straps of their
+# own at a 1.35 um pitch, twice as dense as the core grid's 2.7 um. The
+# write-buffer SRAMs have no M5 straps of their own: their M4 bars join the
+# core grid's M5 straps.
 define_pdn_grid -name return_srams -macro -voltage_domains CORE -halo 2.0 \
   -instances {u_return_buffer[./].*[./]u_macro}
 add_pdn_stripe -grid return_srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3

@@ -62,8 +62,9 @@ set_layer_rc -via V8 -resistance 6.30E-03
 
 set_wire_rc -signal -resistance 3.23151E-02 -capacitance 1.73323E-01
 
-# Clock nets are routed on M5 and above, far below the platform's clock
-# estimate of 51 ohm/um, so the estimate takes M5.
+# Clock nets are routed on M4 to M7 (set_routing_layers above). The
+# platform's clock estimate of 51 ohm/um lies far above M5's, so the
+# estimate takes M5's values.
 set_wire_rc -clock -layer M5
 
 # CELL CENSUS
