@@ -3,13 +3,15 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
-# The hand-off views are those of the current release, the metal-only change.
-HANDOFF_FLOW_BUILD ?= build/metal/layout
+# The hand-off views are those of the current release, the second metal-only
+# change.
+HANDOFF_FLOW_BUILD ?= build/egress/layout
 include flow/handoff.mk
 include flow/model_check.mk
 include eco/eco.mk
 include eco/spares.mk
 include eco/metal.mk
+include eco/egress.mk
 -include model/murphi/model.mk
 -include tools/equiv.mk
 -include tools/xcheck.mk
@@ -17,7 +19,7 @@ include eco/metal.mk
 -include tools/bench_sim.mk
 
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG = signoff/kirkwall_metal.toml
+SIGNOFF_CONFIG = signoff/kirkwall_egress.toml
 SIGNOFF_JOBS ?= 6
 PYTHON ?= python3
 PLATFORM_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -25,7 +27,7 @@ PLATFORM_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 .PHONY: help ci selftests function early floorplan-check floorplan-check-selftest spare-field spare-field-selftest \
   flow-gate flow-gate-selftest \
   slvt-share slvt-share-selftest clock-report lane-summary port-insertion port-insertion-selftest \
-  path-classes scan-enable metal-spare-field signoff signoff-1.2 signoff-1.1 signoff-1.0
+  path-classes scan-enable metal-spare-field egress-spare-field signoff signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
 
 help:
 	@echo "make ci          what CI runs: function checks, the flow, the early check, the floorplan check, equivalence"
@@ -42,13 +44,16 @@ help:
 	@echo "make spare-field the spare field's own check: groups, area, distance, keep-outs, ties and chains"
 	@echo "make metal-layout the release 1.3 metal-only change on the spare layout (build/metal/layout); metal-gds adds its GDS"
 	@echo "make metal-spare-field the spare field check on the 1.3 layout, with the spares that the change takes"
-	@echo "make signoff     the 1.0 layout, the 1.1 ECO, the spare field and the 1.3 change, then the whole sign-off run of release 1.3"
+	@echo "make egress-layout the release 1.4 metal-only change on the 1.3 layout (build/egress/layout); egress-gds adds its GDS"
+	@echo "make egress-spare-field the spare field check on the 1.4 layout, with the spares that 1.3 and 1.4 take"
+	@echo "make signoff     the 1.0 layout, the 1.1 ECO, the spare field and the 1.3 and 1.4 changes, then the whole sign-off run of release 1.4"
+	@echo "make signoff-1.3 the whole sign-off run of the 1.3 layout with its own configuration"
 	@echo "make signoff-1.2 the whole sign-off run of the 1.2 spare layout with its own configuration"
 	@echo "make signoff-1.1 the whole sign-off run of the 1.1 layout with its own configuration"
 	@echo "make signoff-1.0 the whole sign-off run of the 1.0 layout with its own configuration"
 
 # FUNCTION
-function: metal-source
+function: egress-source
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # EARLY
@@ -81,6 +86,12 @@ spare-field: $(SPARE_FINAL_DEF)
 metal-spare-field: $(METAL_FINAL_DEF)
 	$(PYTHON) checks/spare_field.py --def $(METAL_FINAL_DEF) --lef $(PLATFORM_LEFS) --plan $(SPARE_PLAN) \
 	  --chains-before $(ECO_LAYOUT)/scan_chains.txt --chains-after $(METAL_LAYOUT)/scan_chains.txt --taken eco/metal_spares.txt
+
+# The 1.4 layout, whose changes take the spares that eco/egress_spares.txt
+# lists.
+egress-spare-field: $(EGRESS_FINAL_DEF)
+	$(PYTHON) checks/spare_field.py --def $(EGRESS_FINAL_DEF) --lef $(PLATFORM_LEFS) --plan $(SPARE_PLAN) \
+	  --chains-before $(ECO_LAYOUT)/scan_chains.txt --chains-after $(EGRESS_LAYOUT)/scan_chains.txt --taken eco/egress_spares.txt
 
 # The check must fail on a group with a missing cell, a spare in an SRAM
 # halo and a cell far from every group, and not because it cannot read them,
@@ -193,38 +204,40 @@ selftests: | build
 # The function checks, the early check and the 1.0 flow share no files, so
 # they run side by side, each with its own pinned thread count.
 ci: | build
-	$(MAKE) metal-source
+	$(MAKE) egress-source
 	$(MAKE) selftests
 	$(MAKE) -j 3 --output-sync=target function early gds
-	$(MAKE) bench-sim DESIGN_JSON=$(METAL_DESIGN_JSON)
+	$(MAKE) bench-sim DESIGN_JSON=$(EGRESS_DESIGN_JSON)
 	$(BENCH_START_STATE)
 	$(MAKE) floorplan-check
 	$(MAKE) flow-gate-routed
-	$(MAKE) -j 2 --output-sync=target eco-gds metal-synth
+	$(MAKE) -j 2 --output-sync=target eco-gds egress-synth
 	$(ECO_LAYOUT_CHECK) floorplan-check
 	$(ECO_LAYOUT_CHECK) flow-gate-routed
 	$(MAKE) spare-gds
 	$(MAKE) metal-gds
-	$(METAL_SYNTH_CHECK) xcheck
-	$(MAKE) metal-spare-field
-	$(METAL_LAYOUT_CHECK) floorplan-check
-	$(METAL_LAYOUT_CHECK) scan-shift
-	$(METAL_LAYOUT_CHECK) scan-shift-selftest
-	$(METAL_LAYOUT_CHECK) flow-gate-routed
-	$(METAL_LAYOUT_CHECK) slvt-share
-	$(METAL_LAYOUT_CHECK) equiv EQUIV_STAGE=fill
+	$(MAKE) egress-gds
+	$(EGRESS_SYNTH_CHECK) xcheck
+	$(MAKE) egress-spare-field
+	$(EGRESS_LAYOUT_CHECK) floorplan-check
+	$(EGRESS_LAYOUT_CHECK) scan-shift
+	$(EGRESS_LAYOUT_CHECK) scan-shift-selftest
+	$(EGRESS_LAYOUT_CHECK) flow-gate-routed
+	$(EGRESS_LAYOUT_CHECK) slvt-share
+	$(EGRESS_LAYOUT_CHECK) equiv EQUIV_STAGE=fill
 
 build:
 	mkdir -p build
 
 # SIGN-OFF
-# Release 1.3 is the metal-only change on the spare layout, so make signoff
-# builds the 1.0 layout, the 1.1 ECO on it, the spare field on that and the
-# change on the field, and judges the 1.3 layout with its own configuration.
-# The project's checks of a routed layout read the 1.3 folder, and the -o
-# options keep make from rebuilding that folder as a flow folder. The clock
-# and lane reports read the wires that the sign-off run extracted. Every
-# step runs, and the target fails if any of them failed.
+# Release 1.4 is the second metal-only change, on the 1.3 layout, so make
+# signoff builds the 1.0 layout, the 1.1 ECO on it, the spare field on that,
+# the 1.3 change on the field and the 1.4 change on that, and judges the 1.4
+# layout with its own configuration. The project's checks of a routed layout
+# read the 1.4 folder, and the -o options keep make from rebuilding that
+# folder as a flow folder. The clock and lane reports read the wires that
+# the sign-off run extracted. Every step runs, and the target fails if any
+# of them failed.
 SIGNOFF_OUT = build/signoff/kirkwall
 SIGNOFF_FLAGS ?=
 ECO_LAYOUT_CHECK = $(MAKE) FLOW_BUILD=$(ECO_LAYOUT) DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
@@ -242,33 +255,71 @@ SPARE_XCHECK = $(SPARE_LAYOUT_CHECK) xcheck-netlist xcheck-selftest SYNTH_NETLIS
   XCHECK_DIR=build/checks/xcheck_spares XCHECK_NETLIST_PLUSARGS=+routed
 METAL_XCHECK = $(METAL_LAYOUT_CHECK) xcheck-netlist xcheck-selftest SYNTH_NETLIST=$(METAL_LAYOUT)/final.v \
   XCHECK_DIR=build/checks/xcheck_metal XCHECK_NETLIST_PLUSARGS=+routed
+EGRESS_LAYOUT_CHECK = $(MAKE) FLOW_BUILD=$(EGRESS_LAYOUT) DESIGN_JSON=$(EGRESS_DESIGN_JSON) SYNTH_NETLIST=$(EGRESS_SYNTH_NETLIST) \
+  -o $(EGRESS_LAYOUT)/final.gds -o $(EGRESS_LAYOUT)/fill.odb -o $(EGRESS_SYNTH_NETLIST) -o $(EGRESS_FINAL_DEF) \
+  -o $(EGRESS_LAYOUT)/final.v
+EGRESS_XCHECK = $(EGRESS_LAYOUT_CHECK) xcheck-netlist xcheck-selftest SYNTH_NETLIST=$(EGRESS_LAYOUT)/final.v \
+  XCHECK_DIR=build/checks/xcheck_egress XCHECK_NETLIST_PLUSARGS=+routed
 # The bench's runs on the patched RTL, with the power-up state that the
 # design review's ECO-4 row describes set inside the RTL before the first
 # edge. The sign-off bench keeps to the ports, so only this build sets it.
-BENCH_START_STATE = $(MAKE) bench-sim DESIGN_JSON=$(METAL_DESIGN_JSON) BENCH_SIM_DEFINES=RTL_START_STATE \
+BENCH_START_STATE = $(MAKE) bench-sim DESIGN_JSON=$(EGRESS_DESIGN_JSON) BENCH_SIM_DEFINES=RTL_START_STATE \
   BENCH_SIM_DIR=build/checks/bench_start_state
 ECO_SYNTH_CHECK = $(MAKE) FLOW_BUILD=$(ECO_SYNTH_BUILD) DESIGN_JSON=$(ECO_DESIGN_JSON) -o $(ECO_SYNTH_NETLIST)
 METAL_SYNTH_CHECK = $(MAKE) FLOW_BUILD=$(METAL_SYNTH_BUILD) DESIGN_JSON=$(METAL_DESIGN_JSON) -o $(METAL_SYNTH_NETLIST)
+EGRESS_SYNTH_CHECK = $(MAKE) FLOW_BUILD=$(EGRESS_SYNTH_BUILD) DESIGN_JSON=$(EGRESS_DESIGN_JSON) -o $(EGRESS_SYNTH_NETLIST)
 
 signoff:
+	$(MAKE) gds
+	$(MAKE) eco-gds eco-synth
+	$(MAKE) spare-gds
+	$(MAKE) metal-gds
+	$(MAKE) egress-gds egress-synth
+	$(MAKE) handoff HANDOFF_FLOW_BUILD=$(EGRESS_LAYOUT)
+	status=0; \
+	$(BENCH_START_STATE) || status=1; \
+	$(EGRESS_SYNTH_CHECK) xcheck || status=1; \
+	$(EGRESS_XCHECK) || status=1; \
+	$(MAKE) egress-spare-field || status=1; \
+	$(EGRESS_LAYOUT_CHECK) slvt-share scan-shift bench-sim-netlist flow-gate-routed floorplan-check || status=1; \
+	$(EGRESS_LAYOUT_CHECK) equiv EQUIV_STAGE=fill || status=1; \
+	$(MAKE) handoff-sdc-check-selftest HANDOFF_FLOW_BUILD=$(EGRESS_LAYOUT) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(EGRESS_LAYOUT_CHECK) clock-report lane-summary port-insertion port-insertion-selftest path-classes scan-enable \
+	  CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
+	$(MAKE) model-check model-check-selftest HANDOFF_FLOW_BUILD=$(EGRESS_LAYOUT) \
+	  MODEL_CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/%.spef || status=1; \
+	exit $$status
+
+# RELEASE 1.3
+# The first metal-only change keeps its own configuration. Its views go to
+# the same hand-off folder and are compared with those of views/1.3, so run
+# it apart from make signoff. Its bench runs from the power-up state on the
+# 1.3 sources.
+SIGNOFF_CONFIG_1_3 = signoff/kirkwall_metal.toml
+SIGNOFF_OUT_1_3 = build/signoff/kirkwall_1_3
+BENCH_START_STATE_1_3 = $(MAKE) bench-sim DESIGN_JSON=$(METAL_DESIGN_JSON) BENCH_SIM_DEFINES=RTL_START_STATE \
+  BENCH_SIM_DIR=build/checks/bench_start_state_1_3
+
+signoff-1.3:
 	$(MAKE) gds
 	$(MAKE) eco-gds eco-synth
 	$(MAKE) spare-gds
 	$(MAKE) metal-gds metal-synth
 	$(MAKE) handoff HANDOFF_FLOW_BUILD=$(METAL_LAYOUT)
 	status=0; \
-	$(BENCH_START_STATE) || status=1; \
+	$(BENCH_START_STATE_1_3) || status=1; \
 	$(METAL_SYNTH_CHECK) xcheck || status=1; \
 	$(METAL_XCHECK) || status=1; \
 	$(MAKE) metal-spare-field || status=1; \
 	$(METAL_LAYOUT_CHECK) slvt-share scan-shift bench-sim-netlist flow-gate-routed floorplan-check || status=1; \
 	$(METAL_LAYOUT_CHECK) equiv EQUIV_STAGE=fill || status=1; \
 	$(MAKE) handoff-sdc-check-selftest HANDOFF_FLOW_BUILD=$(METAL_LAYOUT) || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_1_3) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_1_3) || status=1; \
 	$(METAL_LAYOUT_CHECK) clock-report lane-summary port-insertion port-insertion-selftest path-classes scan-enable \
-	  CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
+	  CHECK_SPEF=$(SIGNOFF_OUT_1_3)/parasitics/SS.spef || status=1; \
 	$(MAKE) model-check model-check-selftest HANDOFF_FLOW_BUILD=$(METAL_LAYOUT) \
-	  MODEL_CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/%.spef || status=1; \
+	  MODEL_CHECK_SPEF=$(SIGNOFF_OUT_1_3)/parasitics/%.spef || status=1; \
 	exit $$status
 
 # RELEASE 1.2

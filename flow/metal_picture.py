@@ -13,6 +13,8 @@ with open(os.environ["METAL_CHANGED_NETS"]) as handle:
     changed = [line.strip() for line in handle if line.strip()]
 with open(os.environ["METAL_TAKEN_SPARES"]) as handle:
     taken = {line.split("#")[0].strip() for line in handle} - {""}
+new_prefix = os.environ.get("METAL_NEW_NETS", "eco_cmd_")
+base_label = os.environ.get("METAL_BASE_LABEL", "1.2 cells")
 
 sizes, classes = picture_view.read_lefs(picture_view.lef_files())
 die, components, _ = picture_view.read_def(def_file, False)
@@ -92,7 +94,7 @@ top.shapes(cell_layer).insert(logic.merged())
 # scale, and each taken cell is marked by a ring.
 length = {}
 for name, segments in routes.items():
-    if name.startswith("eco_cmd_"):
+    if name.startswith(new_prefix):
         layer = new_layer
     elif "refuse" in name or any(pin == "Y" and cell.startswith("load_slew") for cell, pin in pins[name]):
         layer = refuse_layer
@@ -127,7 +129,7 @@ top.shapes(outline_layer).insert(db.Path([die.p1, db.Point(die.left, die.top), d
                                           db.Point(die.right, die.bottom), die.p1], 400))
 key_left = die.right + 8000
 entries = [(new_layer, "new nets"), (data_layer, "moved D nets"), (None, "and tie nets"), (refuse_layer, "refuse nets"),
-           (spare_layer, "taken spares"), (cell_layer, "1.2 cells"), (macro_layer, "SRAM macro")]
+           (spare_layer, "taken spares"), (cell_layer, base_label), (macro_layer, "SRAM macro")]
 picture_view.add_key(top, text_layer, entries, key_left, die.top - 4000)
 
 # PICTURE

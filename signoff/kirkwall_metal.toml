@@ -63,11 +63,11 @@ model = ["model/fakeregfile_64x64.v"]
 # The committed abstract and timing models must equal those that make
 # handoff writes from the layout under judgement.
 [[rebuilt]]
-committed = "views/kirkwall.lef"
+committed = "views/1.3/kirkwall.lef"
 built = "build/handoff/kirkwall.lef"
 
 [[rebuilt]]
-committed = "views/kirkwall_*.lib"
+committed = "views/1.3/kirkwall_*.lib"
 built = "build/handoff/kirkwall_*.lib"
 
 # MODES
