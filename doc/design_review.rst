@@ -35,7 +35,7 @@ stage, and its result is entered once that run exists.
    * - DR-4
      - Both schedulers take the last free return-buffer line in one cycle.
      - medium
-     - One reserved line for each scheduler, refilled from one free list that serves one scheduler a cycle; first sectors wait for a full reserve; the read-latency ceiling of 60 is stated.
+     - One reserved line for each scheduler, refilled from one free list that serves one scheduler a cycle; first sectors wait for a full reserve; the read-latency ceiling of 59 is stated.
      - bench back-pressure run that fills the return buffer from both subchannels
    * - DR-5
      - Requests are scheduled with reset-default timing before the programmed values are reloaded after a core reset.
@@ -45,7 +45,7 @@ stage, and its result is entered once that run exists.
    * - DR-6
      - A core reset at a clock edge loses a transfer, and commanded writes lose their data.
      - medium
-     - Synchronized assertion and release; readies forced low one edge before the logic resets; the command and TX stages leave reset seven cycles later.
+     - Synchronized assertion and release; fab_req_ready, fab_wdata_ready, cmd_x_valid, tx_x_valid and fab_rdata_valid low from edge 3, at which the logic enters reset, so the last transfer is at edge 3; the command and TX stages leave reset seven cycles later.
      - bench reset runs at every phase of a fabric transfer, with writes in flight
    * - DR-7
      - One same-bank interval and one turnaround cannot serve both reads and writes.

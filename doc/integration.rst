@@ -469,7 +469,8 @@ Bring-up
    running and scan_en low (*Kirkwall-SIL interface*, Resets).
 2. Program the timing registers for the fitted DRAM, then write CTRL with
    PARAMS_VALID and both LANE_x_ON bits set. fab_req_ready rises once the
-   core has taken the parameters and the quiet time has passed.
+   core has taken the parameters, and the first grant follows the quiet
+   time.
 3. Drive cmd_slot_phase from the data buffer's pseudo-rank alternation
    before the first request.
 
@@ -517,6 +518,7 @@ Reset behaviour seen by the chip
 - Clearing a LANE_x_ON bit stops that lane's clock one cycle later with
   tx_x_valid low. Writes in flight on the lane are not sent, so the chip
   clears a lane bit only when the subchannel has no writes in flight.
+  How software can tell is given in *Kirkwall-SIL interface*, Registers.
 - A lane reset returns every read that lost a sector with fab_rdata_error
   set. Reads not yet granted are served afterwards.
 - A cfg reset stops all grants until software writes CTRL with

@@ -253,7 +253,8 @@ Fabric requests and write data
 ------------------------------
 
 A request transfers in a cycle in which fab_req_valid and fab_req_ready are
-both high. A write request transfers only together with its data: the block
+both high. The fabric may lower fab_req_valid, or change the request, before
+it transfers. A write request transfers only together with its data: the block
 takes a write in a cycle in which fab_req_valid, fab_req_write,
 fab_wdata_valid and fab_req_ready are all high, and in no other cycle. A
 write request offered without fab_wdata_valid waits, and write data offered
@@ -263,7 +264,7 @@ fab_req_ready. The block therefore never owes data to an accepted request.
 fab_req_ready is a register. It is low while the ingress holds two requests
 that it cannot pass on (its subchannel queue is full, or for a write the
 write buffer has no free line), while the core is in reset and for one cycle
-around it, and while the timing parameters are not valid in the core. A
+after it, and while the timing parameters are not valid in the core. A
 request held back this way blocks the requests behind it, whatever their
 subchannel. The peak rate is one request each cycle.
 
@@ -300,12 +301,15 @@ the word.
 
 The slot phase follows cmd_slot_phase. The PHY drives it as the pseudo-rank
 of lane A's slot in each cycle, and it must alternate every cycle. Lane B's
-slot in the same cycle belongs to the other pseudo-rank. A command on cmd_a
-in cycle c has cmd_a_rank equal to cmd_slot_phase in cycle c, and one on
-cmd_b has the inverse. In a cycle after which cmd_slot_phase did not
-alternate, the block grants nothing. The block follows the input in every cycle, so a
-phase that the PHY changes after a reset of its own is followed within two
-cycles, and the first grant after a core reset is already in phase.
+slot in the same cycle belongs to the other pseudo-rank. While the phase
+alternates, a command on cmd_a in cycle c has cmd_a_rank equal to
+cmd_slot_phase in cycle c, and one on cmd_b has the inverse. In the cycle
+in which cmd_slot_phase first fails to alternate and in the next,
+cmd_x_rank keeps the old alternation. The cycle after them carries no
+command, and from then on cmd_a_rank equals cmd_slot_phase and cmd_b_rank
+its inverse. A phase that the PHY changes after a reset of its own is
+followed in this way, and the first grant after a core reset is already
+in phase.
 
 Read data on the lanes
 ----------------------
@@ -322,7 +326,13 @@ with an error. A valid word that arrives while no read sector is outstanding
 on the lane is dropped and counted in DROP_COUNT_X.
 
 A line reaches the west port at most 9 cycles after its second sector is at
-the rx pins, when the west port is free.
+the rx pins, when the west port is free. A line that meets other lines at
+the west port waits in the ready queue, which delays it by at most one
+cycle, plus one for each line that leaves the port before it.
+
+rx_clk_x may stop while no read sector is outstanding on its lane, from the
+second cycle after its last valid word, but must run during every reset of
+the lane or the core and for 16 of its cycles after it ends.
 
 Ordering and shared resources
 -----------------------------
@@ -385,7 +395,7 @@ ignores writes. Timing values count core cycles.
      - STATUS
      - RO
      - 0x00000000
-     - bit 0 core loaded the parameters, bit 1 core in reset, bits 3:2 lane A and lane B in reset
+     - bit 0 the core has taken the parameters of the last CTRL write with PARAMS_VALID set, clear while PARAMS_VALID is clear and during a core reset; bit 1 core in reset; bit 2 lane A in reset; bit 3 lane B in reset
    * - 0x0010
      - T_SAME_BANK_RD
      - RW
@@ -452,13 +462,17 @@ the next sector in the same pseudo-rank that it binds. A value below 2 acts
 as 2. T_SAME_BANK_RD and T_SAME_BANK_WR apply to the same bank, T_SAME_BG to
 the other banks of its bank group, and T_OTHER_BG to all other banks. T_RTW
 runs from a read to the next write and T_WTR from a write to the next read,
-in the same pseudo-rank of the same subchannel. READ_LATENCY must stay at or
-below 60, because at 0.9 lines per cycle a read holds its return-buffer line
-for about READ_LATENCY plus 11 cycles and the buffer has 64 lines.
+in the same pseudo-rank of the same subchannel. An interval that runs when
+the core takes a new parameter set ends no earlier than the smaller of its
+old and new values. READ_LATENCY must stay between 2 and 59, because at 0.9
+lines per cycle a read holds its return-buffer line for READ_LATENCY plus up
+to 12 cycles and the buffer has 64 lines.
 
 Writing CTRL with PARAMS_VALID set sends every timing register to the core,
 which takes them in one step and then sets STATUS bit 0. Until then the core
-grants nothing and holds fab_req_ready low. Timing registers written while
+grants nothing and holds fab_req_ready low. After a CTRL write with
+PARAMS_VALID clear, grants stop and fab_req_ready is low within 8 cfg_clk
+cycles of reg_ack. Timing registers written while
 PARAMS_VALID is set reach the core only when CTRL is written again with
 PARAMS_VALID set. A lane whose LANE_x_ON bit is clear grants nothing, and
 its lane clock stops one core_clk cycle after the bit is seen clear in the
@@ -466,9 +480,15 @@ core. In that last cycle tx_x_valid goes low, so it is low while the lane is
 off, and tx_clk_x then stops high with tx_x_data, tx_x_parity and tx_x_rank
 holding undefined values. A write whose data is due after the bit has
 crossed into the core is not sent, so software clears a lane bit only when
-its subchannel has no writes in flight. From the tenth core_clk edge after
-reg_ack of the CTRL write that clears the bit, tx_x_valid is low until the
-bit is set again.
+its subchannel has no writes in flight. A write is in flight from its
+acceptance until its data has left on tx_x. Once software has stopped
+sending writes to the subchannel and a read of the line of each of them has
+returned, none is in flight. From the tenth core_clk edge after reg_ack of
+the CTRL write that clears the bit, tx_x_valid is low until the bit is set
+again. cmd_x_valid is 0 from the eleventh core_clk edge after reg_ack of
+the CTRL write that clears the bit, and tx_clk_x is stopped high from the
+twelfth. After a CTRL write that sets it, tx_clk_x runs from the twelfth
+core_clk edge after reg_ack.
 
 The counters live in the core. A read of 0x0030 to 0x003C waits for the
 value to cross from the core, so its acknowledge comes within 10 cfg_clk
@@ -488,36 +508,33 @@ Resets
 ------
 
 Each reset input is asynchronous and active low. The block synchronizes the
-assertion and the release of each in its own clock. The ports behind a
-reset refuse transfers from the second edge after its pin falls, the logic
-is in reset from the third edge, and the ports accept transfers again from
-the fourth edge after the pin rises. Every clock
-must run during a reset. Lengths are counted at the pin.
+assertion and the release of each in its own clock, and the logic behind a
+reset is in reset from the third edge of its clock after the pin falls
+until the third edge after the pin rises. Every clock must run during a
+reset. Lengths are counted at the pin.
 
 Edges below are rising core_clk edges counted from the first edge that
 samples the fall of rst_core_n as low (edge 1). A fall inside that edge's
 setup window may be sampled one edge later, and every count then moves by
 one.
 
-At power-up the outputs are undefined until the reset has acted. The
-request and write-data ports and the command port (cmd_x_valid) hold their
-reset values from edge 3, and the return port (fab_rdata_valid and the
-lines with it) from edge 4, because its register is cleared by the reset
-that edge 3 asserts. cmd_x_valid is 0 from edge 3 until the fourth edge
-after rst_core_n rises, whatever the block held at power-up. While
-cmd_x_valid is 0 the other command fields are undefined.
+fab_req_ready, fab_wdata_ready, cmd_x_valid, tx_x_valid and fab_rdata_valid
+are low from edge 3, the edge at which the core logic enters reset, so the
+last transfer is at edge 3, and a read line not taken by then is discarded.
+They stay low at least until the fourth edge after rst_core_n rises. At
+power-up the outputs are undefined until the reset has acted, and these five
+hold their low values from edge 3 in the same way, whatever the block held.
+While cmd_x_valid is 0 the other command fields are undefined, and while
+fab_rdata_valid is 0 so are the lines that go with it.
 
 At power-up rst_cfg_n must assert before rst_core_n is released. After a
 core reset that ends before the cfg reset has ever asserted, CTRL is still
 unknown, so the core may take an unknown parameter set, and fab_req_ready
 and cmd_x are undefined until the cfg reset has acted.
 
-Releases 1.1 and 1.2 defined cmd_x_valid only from edge 5, because its
-stage was cleared by the delayed TX reset alone and fed by grants that the
-core reset stops at edge 4.
-
-tx_x_valid is low from edge 3, whatever CTRL holds and whenever rst_cfg_n
-asserts, and stays low until the first write data after the reset is due.
+tx_x_valid is held low in this way whatever CTRL holds and whenever
+rst_cfg_n asserts, and it stays low until the first write data after the
+reset is due.
 The lane clock gate passes core_clk while the core refuses transfers, from
 edge 3 until the fourth edge after rst_core_n rises, and the launch flop of
 tx_x_valid is cleared in that window, so tx_clk_x runs there whatever
@@ -526,11 +543,6 @@ that ends before rst_cfg_n has ever asserted, the lane bits are unknown, so
 tx_clk_x may run or stop until the cfg reset's lane bits have crossed,
 while tx_x_valid stays low. tx_x_data, tx_x_parity and tx_x_rank are
 undefined while tx_x_valid is low.
-
-Release 1.0 defined tx_x_valid and tx_clk_x only from the eleventh edge,
-and no earlier than the fourth core_clk edge after the fourth cfg_clk edge
-with rst_cfg_n low, because its lane clock gate followed the lane bit
-alone.
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +558,7 @@ alone.
      - clears the lane's capture stage and crossing FIFO; every read of that subchannel with a sector outstanding on the lane, or with one sector granted and the other still queued, returns with fab_rdata_error; reads not yet granted stay queued
    * - rst_cfg_n
      - 16 cfg_clk cycles
-     - restores every register to its reset value; the core keeps its copy of the parameters but stops granting and holds fab_req_ready low until CTRL is written with PARAMS_VALID set
+     - restores every register to its reset value; the core keeps its copy of the parameters, but grants stop and fab_req_ready is low within 8 cfg_clk cycles of the fall of rst_cfg_n, until CTRL is written with PARAMS_VALID set
 
 After every reset of the core or of a lane, the scheduler of the subchannel
 concerned grants nothing for a quiet time. The scheduler of a lane in reset grants
@@ -563,13 +575,15 @@ made at the same times relative to the end of the reset, give the same
 commands on cmd_x whatever traffic came before it and whatever the reset's
 length beyond its minimum.
 
-During a reset of a domain, every port behind it refuses transfers:
-fab_req_ready and fab_wdata_ready are low from the edge before the core
-logic enters reset until the edge after the quiet time begins,
-fab_rdata_valid is low, cmd_x_valid and tx_x_valid are low from edge 3,
-and reg_ack
-stays low during a cfg reset. A register request may be made in the first cfg_clk cycle after
-a reset ends.
+reg_ack is low from the second cfg_clk edge after rst_cfg_n falls until the
+fourth edge after it rises, so the last register access ends at the second
+edge. A register request may be made in the first cfg_clk cycle after a
+reset ends. The words on rx_x are ignored from the first rx_clk_x edge that
+samples rst_rx_x_n low. After a lane reset the rx port takes words, and
+counts stray ones, again from the eighth rx_clk_x edge after rst_rx_x_n
+rises. The core marks the read sectors that the reset cut off as lost, one
+a cycle, and the port opens about one edge later for each of them beyond
+the length of the reset in rx_clk_x cycles.
 
 Scan
 ----

@@ -130,7 +130,7 @@ What the models leave out
 - The pipeline model has no lane or core reset. Resets are covered only by the message model, at message level.
 - The pipeline model has one line address per subchannel, so passing between two addresses on one subchannel is covered only by the message model.
 - Neither model checks that every accepted request completes (a liveness property). With rumur the liveness pass of the message model ran far past five minutes and was removed. The message model checks only that no state is stuck.
-- The handshake at the reset edge (ready forced low one edge before the logic resets) is below the level of the message model.
+- The handshake at the reset edge (the port registers cleared by the refuse, so that the last transfer is at the edge at which the logic enters reset) is below the level of the message model.
 
 Cases for the testbench
 -----------------------

@@ -102,7 +102,18 @@ We derive the reset defaults from this model, with the core cycle of
   real DDR5 part is longer and is left to the PHY (see
   *Kirkwall-SIL integration notes*).
 - T_RTW = 8 and T_WTR = 16, about 7 and 15 ns of bus turnaround.
-- READ_LATENCY = 40, below the ceiling of 60 derived in the interface note.
+- READ_LATENCY = 40, inside the range of 2 to 59 that the interface note
+  gives. A read takes its return-buffer line at its first grant, and its
+  second sector is commanded a cycle later. With rx_clk_x at the core
+  frequency the line leaves the west port 7 or 8 cycles after that sector
+  is back, and it is free again two cycles later. The line is held for
+  READ_LATENCY plus 11 or 12 cycles, and at 0.9 lines per cycle the 64
+  lines cover 71 cycles, which gives the ceiling of 59. After a lane reset
+  the first read command comes about 7 rx_clk_x cycles after the pin rises,
+  and the rx port takes words from the eighth edge (*Resets*). At
+  READ_LATENCY 0 the first word would arrive about when the FIFO write side
+  is released, so the floor of 2 leaves room for a synchronizer that
+  resolves a cycle late.
 - AGE_LIMIT = 32.
 
 A read stream spread over the banks needs 0.45 lines each cycle on each
@@ -219,7 +230,7 @@ Read path
 
 A line reaches the west port at most 9 cycles after its second sector is at
 the rx pins, when the west port is free. No transport stage may be added
-between the lanes and the return buffer. The stages and the worst case of 8
+between the lanes and the return buffer. The stages and the worst case of 9
 cycles are derived under *Read latency* below.
 
 In cycle m lane A may write only the return-buffer bank of pseudo-rank
@@ -250,7 +261,11 @@ outstanding; it returns with fab_rdata_error if a sector is lost or had a
 parity or rank error. The line goes back to the free list when it leaves
 the west port.
 
-Lane reset. The lane's reset is synchronized into core_clk. On seeing it,
+Lane reset. The lane's reset is synchronized into core_clk. A word captured
+from the first rx_clk_x edge that samples the pin low reaches the FIFO
+output register no earlier than the core_clk edge that shows the reset to
+the core, when both clocks run at one frequency, so it is never popped. On
+seeing the reset,
 the return buffer stops popping that lane's FIFO, marks every sector in the
 lane's return-order queue as lost and empties the queue, so every line of
 that lane still being assembled becomes an error line that goes to the
@@ -296,7 +311,7 @@ way, and we count the later outcome.
      - 1
    * - FIFO output register (fifo_valid), return-order queue head matched
      - core_clk
-     - 1
+     - 1 or 2
    * - bank-phase holding register
      - core_clk
      - 0 or 1
@@ -312,21 +327,28 @@ way, and we count the later outcome.
      - 1
    * - total
      -
-     - 7 or 8
+     - 7 to 9
 
-The rx_clk_x phase does not change the count, because it only moves the
-first synchronizer edge within the core cycle after the FIFO write. The
-phase and READ_LATENCY decide in which core cycle the second sector is
-popped, and so whether it waits in the holding register. It waits one cycle
-when it is popped in the other pseudo-rank's bank phase. When the line's
-first sector waits there instead, the second is held back by that cycle and
-then arrives in its own phase. The second sector is therefore delayed by one
-cycle at most, and the worst case over every phase is 8 cycles, one cycle
-inside the requirement.
+The rx_clk_x phase and READ_LATENCY decide in which core cycle the second
+sector is popped, and so whether it waits in the holding register. It waits
+one cycle when it is popped in the other pseudo-rank's bank phase. When the
+line's first sector waits there instead, the second is held back by that
+cycle and then arrives in its own phase. The bank phase therefore delays
+the second sector by one cycle at most.
+
+The output register takes one word a cycle. With rx_clk_x at the core
+frequency one word at most is written into the FIFO between two core_clk
+edges, and the phase only moves the first synchronizer edge within the core
+cycle after the FIFO write. When rx_clk_x runs slightly faster than
+core_clk, or its phase wanders forward through a core_clk edge, two words
+can be written within one core cycle. The core then sees both at once, and
+the output register pops the second sector a cycle later than its own
+crossing allows. With a bank-phase wait of the first sector on top, the
+line takes 9 cycles, which is the worst case.
 
 In time, the line is taken one rx_clk_x period, the wait from the FIFO
 write to the first synchronizer edge (more than zero and at most one core
-period) and 5 or 6 core periods after the capture edge. With rx_clk_x at
+period) and 5 to 7 core periods after the capture edge. With rx_clk_x at
 the core frequency the count is this time rounded up to whole core periods.
 When rx_clk_x runs slower, its cycle is longer than a core cycle, and the
 time can exceed the count by the difference of the two periods, which is
@@ -336,8 +358,8 @@ The testbench measures this count on every line that meets no other
 traffic: fab_rdata_ready is high when the line first shows, and from 16
 cycles before its first sector is captured until it is taken no other word
 is captured on either lane and no other line leaves the west port. Every
-such line above 8 cycles fails, and the latency run reports the largest
-count as ``FIGURE read_latency_max_cycles``.
+such line above 9 cycles, the requirement, fails, and the latency run
+reports the largest count as ``FIGURE read_latency_max_cycles``.
 
 Clocks
 ------
@@ -414,15 +436,16 @@ Each reset_sync gives two outputs: ``reset`` for the logic, and
 ``refuse``, which is asserted one edge before ``reset`` and released one
 edge after it. ``refuse`` rises at the second clock edge after the pin
 falls and ``reset`` at the third; on release ``reset`` falls at the third
-edge after the pin rises and ``refuse`` at the fourth. Port readies and
-acknowledges are forced low by ``refuse``.
+edge after the pin rises and ``refuse`` at the fourth. In the core
+``refuse`` clears fab_req_ready, which fab_wdata_ready equals, the command
+register, tx_valid and the egress valid. These are registers, so the ports
+are low from the third edge, at which the logic enters reset, and the last
+transfer is at that edge. In the cfg domain ``refuse`` masks reg_ack
+itself, which is therefore low from the second edge.
 
 - The write-buffer reads and the TX stages (cycles 1 to 5 of the write
   path) are reset by a copy of the core reset delayed by seven cycles on
-  assertion. Since release 1.1 the TX lanes also clear tx_valid with
-  ``refuse``, and since release 1.3 so does the command register, so
-  cmd_x_valid and tx_x_valid are 0 from the third edge (*Release 1.3
-  change*).
+  assertion.
 - The core's parameter copy is cleared by the core reset. The register file
   sees the core reset through a synchronizer and sends the parameters again
   once the core is out of reset and PARAMS_VALID is set.
@@ -443,7 +466,16 @@ Minimum lengths, counted at the pin:
   core sees it in 3 more and acknowledges in 1, the acknowledge takes 3
   rx_clk cycles back, and the cleared write pointer must be seen by the core
   (3 core cycles) before the reset ends. That is 12 cycles; we specify about
-  2.5 times as much.
+  2.5 times as much. The write side is released after the reset. The lane
+  leaves reset at the third edge after the pin rises, the core sees that at
+  the second core_clk edge after it, ends the flush at the third and drops
+  its clear at the fourth, which comes before the seventh rx_clk_x edge
+  when both clocks run at one frequency. The clear takes two rx_clk_x edges
+  back, so words captured from the eighth edge are written into the FIFO.
+  The flush also lasts until every sector that the reset cut off is marked
+  lost, one a core cycle from the third core_clk edge after the lane enters
+  reset, so a reset shorter than that count releases the write side later
+  by the difference.
 - rst_cfg_n, 16 cfg_clk cycles (80 ns). The register file enters reset in 2
   cycles, and the core must see PARAMS_VALID fall (3 core cycles) and any
   handshake in flight end, which takes at most 4 cfg_clk cycles.

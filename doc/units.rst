@@ -198,6 +198,9 @@ Resets inside the core
 
 u_core_reset gives ``core_reset`` and ``core_refuse``. A seven-stage delay
 of core_reset gives ``tx_reset``, which resets the command registers (the
-registered grants), the write-buffer read stage and the TX formatters. The ingress, the queues, the return buffer and the register
-file's core side use core_reset. Each lane has ``rx_reset`` in its own
+registered grants), the write-buffer read stage and the TX formatters. The
+ingress, the queues, the return buffer and the register file's core side
+use core_reset. core_refuse also clears fab_req_ready, the command
+registers' valid, tx_valid and the egress valid, so that every port of the
+core is closed from the edge at which core_reset rises. Each lane has ``rx_reset`` in its own
 clock, and its synchronized copy ``lane_in_reset`` in core_clk.
