@@ -4,27 +4,26 @@ Kirkwall-SIL integration notes
 Kirkwall-SIL is one flat hardened block, one for each memory channel. These
 notes are for the chip that places twelve of them and for the PHY and
 fabric around each. Port timing and protocols are in *Kirkwall-SIL
-interface*. The figures here are those of release 1.3 (the 1.2 layout with
-the command stage's clear made on its spares, commit 8f11df5), from its
-release run release-7: the
-sign-off command's report and the project's checks that ``make signoff``
-runs after it on the command's SPEF. Where a figure is release 1.0's (run
-release-1), it is marked.
+interface*. The figures here are those of release 1.4 (the 1.3 layout with
+the egress register's clear made on two more spares, commit 5e21cfe), from
+its release run release-8: the sign-off command's report and the project's
+checks that ``make signoff`` runs after it on the command's SPEF. Where a
+figure is release 1.0's (run release-1) or release 1.3's (run release-7),
+it is marked.
 
 Views
 -----
 
-``make handoff`` writes every view of the release 1.3 layout (the
-metal-only change on the 1.2 spare layout) into build/handoff. The abstract and the timing
-models are also committed in views/. They are generated files, which
+``make handoff`` writes every view of the release 1.4 layout (the second
+metal-only change, on the 1.3 layout) into build/handoff. The abstract and
+the timing models are also committed in views/. They are generated files, which
 ``make handoff`` rewrites and the sign-off command holds equal to the ones
 just rebuilt. The netlists, constraints, SPEF and GDS stay in build/handoff
 and are not committed.
 
-views/1.0, views/1.1 and views/1.2 keep the abstracts and models of the
-earlier releases, which their configurations hold equal to the views that
-``make signoff-1.0``, ``make signoff-1.1`` and ``make signoff-1.2`` rebuild
-from their layouts. The abstract is the same in every release. The models
+views/1.0 to views/1.3 keep the abstracts and models of the earlier
+releases, which their configurations hold equal to the views that ``make
+signoff-1.0`` to ``make signoff-1.3`` rebuild from their layouts. The abstract is the same in every release. The models
 differ a little in their table values and in the set and order of table
 templates, so each release keeps its own.
 
@@ -185,14 +184,14 @@ chip and the block together, since their drops add. Sign-off feeds each net
 at the block pins on their highest layer, because the sign-off
 configuration names no power sources. In release-7 it held each of the
 seven M9 straps of each net at the ideal supply (0.70 V at TT) over its
-whole length, at 112.8 mW on the workload. The block's share and what is
-left for the chip are:
+whole length, at 112.8 mW on the workload, and release-8 gave the same
+drops. The block's share and what is left for the chip are:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block, release-7
+     - Block, release-7 and release-8
      - Worst point in the block
      - Left for the chip's grid
    * - VDD
@@ -232,11 +231,11 @@ Each placement must keep the following.
   each 9.2 um gap between straps leaves 7.2 um, about 90 tracks at the
   0.08 um pitch.
 - The block's extraction had nothing above M7 but its own straps. Wires
-  that the chip routes over it add coupling that the release-7 margins do
+  that the chip routes over it add coupling that the release-8 margins do
   not include, so the chip's own timing must use its own extraction.
 - Hold inside the block is met by 6.2 ps at FF on a scan stitch and by
-  10.8 ps on the worst register-file path (release-7, *Release 1.3
-  sign-off*; the same in release-6, release-5 and release-1). The slews at
+  10.8 ps on the worst register-file path (release-8, *Release 1.4
+  sign-off*; the same in release-7, release-6, release-5 and release-1). The slews at
   the pins and the wires over
   the block differ in the chip, so a flat run of the chip should confirm
   hold inside each copy.
@@ -267,7 +266,7 @@ Clock insertion at the port registers
 The table gives the clock arrival at the clock pins of the registers that
 paths from a port group's inputs end at, or that paths to its outputs start
 from. Clocks are propagated from their clock port through the block's tree,
-with the wires that the sign-off command extracted in release-7 and without derates (rising edge,
+with the wires that the sign-off command extracted in release-8 and without derates (rising edge,
 late arrival). ``make port-insertion`` writes these figures, and ``make
 signoff`` runs it after the sign-off command. It fails when a group finds
 no register or a clock pin has no extracted wire.
@@ -287,11 +286,11 @@ no register or a clock pin has no extracted wire.
    * - fabric (fab_*)
      - core_clk
      - 2,022
-     - 213.0
-     - 218.6
+     - 212.9
+     - 218.7
      - 226.7
      - 131.9
-     - 141.1
+     - 141.2
      - 149.0
    * - command (cmd_*, cmd_slot_phase)
      - core_clk
@@ -349,8 +348,8 @@ no register or a clock pin has no extracted wire.
      - 102.2
 
 The chip balances its core_clk tree so that its registers facing the
-fabric and the command port see the clock about when these do, 218.6 ps
-after the block's core_clk pin at SS and 141.1 ps at FF. Any difference
+fabric and the command port see the clock about when these do, 218.7 ps
+after the block's core_clk pin at SS and 141.2 ps at FF. Any difference
 uses up part of the port budgets of *Kirkwall-SIL interface*. The lane
 windows are counted at the pins against the lane clocks, so the PHY needs
 none of the lane rows. They show where the lane branches and the RX trees
@@ -359,7 +358,7 @@ sit against the clock pins.
 Lane timing at the pins
 -----------------------
 
-Worst margin of each lane against its window in release-7, from ``make
+Worst margin of each lane against its window in release-8, from ``make
 lane-summary`` (see *Kirkwall-SIL lane summary*). The late side is the
 setup check and the early side the hold check, with the 5% derates.
 
@@ -412,7 +411,7 @@ is timed in the shift mode as an input with the same 5 ns budget against
 each chain clock, so the tester may switch it up to 5 ns before the next
 rising edge of the shift clocks, and that edge can be the capture edge. No
 extra settle cycles are needed at 100 MHz. Its tree reaches the latest
-enable 1.75 ns after the pin at SS (release-7, as in release-1), so a tester that
+enable 1.75 ns after the pin at SS (release-8, as in release-1), so a tester that
 captures at a shorter period must leave scan_en that long, plus the flop's
 setup time, before the capture edge. Capture at the functional period is
 not a mode of this block and is not timed.
@@ -446,7 +445,7 @@ enable and chain position, so neither the clock tree nor the scan chains
 change. No spare flop is on cfg_clk or an rx_clk, so a fix that needs a
 register in those domains needs new placement.
 
-Release 1.3 is the first such change (the command stage cleared by the
+Release 1.3 was the first such change (the command stage cleared by the
 core refuse). It takes the AND2 and the BUF of groups 72 and 73, adds,
 moves and resizes no cell, and leaves the fill and the power grid as they
 were. What it cost:
@@ -459,8 +458,21 @@ were. What it cost:
   neighbours, so 18 nets differ in all. The longest rewired net is the
   core refuse, 145 um from the reset synchronizer to the lanes.
 - Spares. Groups 72 and 73 keep 11 free spares each, their INV, NAND2,
-  NOR2, AND3, OR2, AOI21, OAI21, XOR2, AO21, flop and tie-high, and every
-  other group keeps its 13. The field holds 997 free spares.
+  NOR2, AND3, OR2, AOI21, OAI21, XOR2, AO21, flop and tie-high.
+
+Release 1.4 is the second (the read-data egress register cleared by the
+core refuse). It takes the AND2 of group 35 beside the register and the
+BUF of group 74 beside the refuse NOR, and again adds, moves and resizes
+no cell. What it cost:
+
+- Masks. M2 to M7 and V1 to V6, with M1 enclosures in the changed VIA12
+  cells, so again new masks from M1 up, 13 in all, and no cell below the
+  top differs (make egress-gds-diff).
+- Wiring. Six nets are rewired and the sign-off command counts 12 nets
+  rerouted against the 1.3 layout. The longest new wire is the repeated
+  refuse, 116 um from group 74 to group 35.
+- Spares. Groups 35 and 74 keep 12 free spares each, and every group not
+  named here keeps its 13. The field holds 995 free spares.
 
 Bring-up
 --------
@@ -510,11 +522,14 @@ Reset behaviour seen by the chip
   request may be offered until the cfg reset has ended. Otherwise the core
   may take unknown parameters from CTRL, and fab_req_ready and cmd_x are
   undefined until the cfg reset acts.
-- tx_x_valid is low from the third core_clk edge of a core reset, also at
-  power-up before any cfg reset, so a PHY that leaves reset first sees no
-  write data. From release 1.3 cmd_x_valid is 0 from the third edge as
-  well; releases 1.1 and 1.2 defined it only from the fifth edge at
-  power-up, so a PHY paired with them must ignore cmd_x until then.
+- fab_req_ready, fab_wdata_ready, cmd_x_valid, tx_x_valid and
+  fab_rdata_valid are low from the third core_clk edge of a core reset,
+  also at power-up before any cfg reset, so a PHY that leaves reset first
+  sees no command or write data, and a read line that the fabric has not
+  taken by that edge is discarded. Earlier releases differ: up to 1.3
+  fab_rdata_valid stayed high until edge 4, so a line could leave one edge
+  after the return buffer entered reset, and 1.1 and 1.2 defined cmd_x_valid
+  only from the fifth edge at power-up.
 - Clearing a LANE_x_ON bit stops that lane's clock one cycle later with
   tx_x_valid low. Writes in flight on the lane are not sent, so the chip
   clears a lane bit only when the subchannel has no writes in flight.

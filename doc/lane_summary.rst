@@ -20,10 +20,10 @@ is the setup check and the early side the hold check.
 Worst margins
 -------------
 
-Release 1.3, the 1.2 layout with the command stage's clear made on its
-spares (commit 8f11df5), timed by ``make lane-summary`` on the SPEF of the
-sign-off command in the release run release-7. SS is 0.63 V and 100 C, FF is 0.77 V
-and 0 C. Margins are in ps, and the worst pins or flops are those at SS.
+Release 1.4, the 1.3 layout with the egress register's clear made on two
+more spares (commit 5e21cfe), timed by ``make lane-summary`` on the SPEF of
+the sign-off command in the release run release-8. SS is 0.63 V and
+100 C, FF is 0.77 V and 0 C. Margins are in ps, and the worst pins or flops are those at SS.
 
 ====  ====  ========  =========  ========  =========  ==================================
 Lane  Path  Late, SS  Early, SS  Late, FF  Early, FF  Worst at SS (late, early)
@@ -41,17 +41,14 @@ capture flops sit beside their pins, so read data reach them early against
 the lane clock tree, and the early side (hold) binds, 61.4 ps at SS on
 lane A.
 
-Release 1.2 (run release-6) had the same TX margins at both corners and
-the same lane B figures. The 1.3 change touches no cell or wire between the
-launch flops and the pins. Lane A's RX early side fell by 0.2 ps at SS
-(61.6 to 61.4 ps) and 0.1 ps at FF, and its late side rose by 0.2 ps,
-because the mean rx_clk_a arrival rose 0.17 ps at SS. The rerouted core
-refuse, which reaches the east edge in lane A's half, is the nearest
-changed wire.
-
-Release 1.1 (run release-5) had the same TX margins as well; its RX late
-sides were up to 0.4 ps higher, through 0.02 fF of coupling that the spare
-field's rerouted wires add to the rx_clk_a trunk.
+Release 1.3 (run release-7) had the same margins at both corners. None of
+the nets that the 1.4 change rewires lies on a lane's window path. Release 1.2 (run release-6) had
+the same TX margins and lane B figures, and lane A's RX early side was
+0.2 ps higher at SS (61.6 ps), before the 1.3 change rerouted the core
+refuse through lane A's half. Release 1.1 (run release-5) had the same TX
+margins as well; its RX late sides were up to 0.4 ps higher, through
+0.02 fF of coupling that the spare field's rerouted wires add to the
+rx_clk_a trunk.
 
 The SRAMs have a typical view only, which does not enter these lane paths.
 
@@ -59,7 +56,7 @@ Lane clocks
 -----------
 
 Every lane tree meets the specification's 60 ps of skew and 380 ps of
-insertion in release-7 (``make clock-report``). On the same extraction,
+insertion in release-8 (``make clock-report``). On the same extraction,
 ``make port-insertion`` finds a spread of 2.9 ps (lane A) and 6.6 ps
 (lane B) across the launch flops at SS, and 9.2 ps and 10.8 ps across the
 capture flops. The clock arrival at these flops is given with the port

@@ -626,6 +626,50 @@ and macros. Commits are those of the RTL and flow that the run used.
      - 0 router
      - 15,901.7
      - *Release 1.3 sign-off*
+   * - egress-1
+     - draft of 5e21cfe
+     - first 1.4 layout: the AND2 of group 35 in front of the egress register's D, the BUF of group 74 repeating the refuse NOR; 0 cells added, moved, resized or removed, six nets rewired, 0 router violations, egress D setup 107.6 ps; early frozen 7 of 7, nets_rerouted 12 (at most 122), structure 7 of 7, crossings 13 of 13, equiv 6 of 6
+     - 97,999 routed
+     - +0.026 (router)
+     - 0.0
+     - +0.008 (router)
+     - not measured
+     - 0 router
+     - 15,901.7
+     - *Release 1.4 sign-off*
+   * - egress-2
+     - 5e21cfe
+     - the committed stage, which adds the slack of every endpoint of the refuse before and after (largest loss 2.6 ps): the same wiring and figures as egress-1; slack 36 of 36 (setup 38.266 ps, hold 6.189 ps), electrical 13 of 13, rebuilt 4 of 4; the layout of release 1.4
+     - 97,999 routed
+     - +0.026 (router)
+     - 0.0
+     - +0.008 (router)
+     - not measured
+     - 0 router
+     - 15,901.7
+     - *Release 1.4 sign-off*
+   * - ci-12
+     - 5e21cfe
+     - .ci/run in a fresh clone, beside release-8's flow build (CI now builds 1.0 to 1.4 and checks 1.4): passed in 14.9 minutes, bench 18 of 18, coverage 100% of lines and branches, mutants 100% and 100%
+     - 97,999 routed
+     - not judged
+     - not judged
+     - not judged
+     - not measured
+     - 0 router
+     - 15,901.7
+     - *Release 1.4 sign-off*
+   * - release-8
+     - 5e21cfe
+     - clean checkout, make signoff with --release on egress-2 (six sign-off jobs, 108 minutes, beside ci-12 for its first 15): SIGNOFF PASS, 31 passed (frozen 7 of 7 with base layers kept, goals 11 of 11 with nets_rerouted 12, record 19 of 19, slack 36 of 36, electrical 13 of 13), and every own check passed; 1.0, 1.1, 1.2 and 1.3 final DEFs rebuilt byte for byte and the 1.4 DEF equal to egress-2's (cd5e23ae...); the release run of 1.4
+     - 76,230 synthesized, 97,999 routed
+     - +0.038 (sign-off)
+     - 0.0
+     - +0.006 (sign-off)
+     - 0
+     - 0 router, drc passed
+     - 15,901.7
+     - *Release 1.4 sign-off*
 
 Pictures
 --------
@@ -656,6 +700,15 @@ below.
   and lane A's BUF (lower ring) repeats lane B's over a new net (red). Lane
   A's old D net (green) comes 48 um from the west. The branch that feeds
   the TX lanes' clears keeps its 1.2 wires and is not drawn.
+- egress_nets.png: the wires of the six nets that release 1.4 rewired
+  (``make egress-nets-picture``, layout egress-2), over the cells of the
+  1.3 layout, with the six spares that 1.3 and 1.4 take ringed. The
+  refuse NOR's net (blue) keeps its 1.3 route from the reset synchronizer
+  to the east lanes and gains a stub to group 74's BUF (upper left ring),
+  whose new net (red) runs 116 um west and south to group 35's AND2 (left
+  ring) and on to the egress register's D at the west edge. The
+  register's old D net (green) comes 107 um up the west side, and the
+  short green wires at the two rings are the groups' tie nets.
 - congestion.png: gcell usage of a global route of route-6's global-route
   database in OpenROAD with the flow's layer settings (1.078 m of
   wire and no overflow, against 1.094 m and no overflow in the flow's own
