@@ -670,6 +670,17 @@ and macros. Commits are those of the RTL and flow that the run used.
      - 0 router, drc passed
      - 15,901.7
      - *Release 1.4 sign-off*
+   * - ci-13
+     - 1bf0992
+     - .ci/run in a fresh clone of the commit that records release 1.4's sign-off, alone on the machine: passed in 13.9 minutes
+     - 97,999 routed
+     - not judged
+     - not judged
+     - not judged
+     - not measured
+     - 0 router
+     - 15,901.7
+     - *Release 1.4 sign-off*
 
 Pictures
 --------
